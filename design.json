@@ -22,18 +22,30 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "vgu_tb",
-    "files": ["model/vgu_model.sv", "tb/vgu_tb.sv"],
+    "files": ["model/vgu_model.sv", "tb/vgu_tb_pkg.sv", "tb/vgu_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=collisions",
+      "+test=backpressure",
+      "+test=stalls",
+      "+test=range",
+      "+test=eight",
+      "+test=packets",
+      "+test=reset",
+      "+test=chain",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/vgu_model.sv",
   "macros": ["fakeram7_128x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/vgu_func.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/vgu_flow.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -208,7 +208,8 @@ A GATHER packet outside this range is rejected with status 2 and starts nothing.
 
 Gathers are numbered in the order in which they are accepted.
 At most four gathers can be accepted and not complete.
-``seq_ready`` is low while four are outstanding and while a rejection is waiting to be reported, whatever the next packet is.
+``seq_ready`` is low in the cycle after each accepted packet, while four gathers are outstanding, and while a rejection is waiting to be reported, whatever the next packet is.
+The channel therefore takes at most one packet every two cycles.
 
 Reports
 ~~~~~~~

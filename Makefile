@@ -1,0 +1,109 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+BUILD     ?= build/vgu
+RTL       ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+SHELL       := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -ec
+.NOTPARALLEL:
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+
+# ORFS
+# The platform overwrites DONT_USE_CELLS, so the list goes on the command line. DFFHQx4 is barred
+# so that every flop maps to DFFHQN, which has the scan twin SDFH. SDFH stays free, so that repair
+# can size the scan flops that the scan script puts in.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
+# Synthesis maps to LVT and RVT only, so that SLVT comes in by repair where a path needs it and stays
+# well under a quarter of the cells.
+SYNTH_DONT_USE ?= *_ASAP7_75t_SL
+BUILD_DIR := $(abspath $(BUILD))
+STAMPS    := $(BUILD_DIR)/stamps
+RESULTS   := $(BUILD_DIR)/results
+
+ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  VGU_ROOT=$(CURDIR) VGU_BUILD=$(BUILD_DIR) VGU_RTL="$(RTL)" \
+  WORK_HOME=$(BUILD_DIR) RESULTS_DIR=$(RESULTS) LOG_DIR=$(BUILD_DIR)/logs \
+  REPORTS_DIR=$(BUILD_DIR)/reports OBJECTS_DIR=$(BUILD_DIR)/objects \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+
+# A project script in the flow's environment: $(call run,SCRIPT,LOG)
+run = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
+
+.PHONY: all synth floorplan global-place place ci-place check-floorplan report-place run-tcl outline clean FORCE
+all: place
+
+synth:        $(STAMPS)/synth.done
+floorplan:    $(STAMPS)/floorplan.done
+global-place: $(STAMPS)/global_place.done
+place:        $(STAMPS)/place.done
+
+# STAGE KEYS
+# A key holds a hash of what its stage reads and is rewritten only when that hash changes, so a
+# stage is redone for new content, never for a new date.
+section = awk -v name="$(1)" '/^\# [A-Z][A-Z ]*$$/ { on = ($$0 == "\# " name) } on' flow/config.mk
+
+$(STAMPS)/%.key: FORCE
+	@mkdir -p $(@D)
+	@{ $(KEY); } | sha256sum | cut -c1-64 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
+
+$(STAMPS)/synth.key: KEY = sha256sum $(RTL) constraints/vgu_flow.sdc; \
+  $(call section,DESIGN); $(call section,CORNERS); $(call section,SYNTHESIS); \
+  echo "$(DONT_USE) | $(SYNTH_DONT_USE) | $(FLOW_HOME)"
+$(STAMPS)/floorplan.key: KEY = cat $(STAMPS)/synth.done; \
+  sha256sum flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl; \
+  $(call section,FLOORPLAN)
+$(STAMPS)/global_place.key: KEY = cat $(STAMPS)/floorplan.done; \
+  sha256sum flow/global_place.tcl flow/scan_stitch.tcl; $(call section,PLACEMENT)
+$(STAMPS)/place.key: KEY = cat $(STAMPS)/global_place.done; sha256sum flow/repair_place.tcl flow/detail_place.tcl; \
+  $(call section,PLACEMENT)
+
+# STAGES
+$(STAMPS)/synth.done: $(STAMPS)/synth.key
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE) $(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth
+	cp $< $@
+
+$(STAMPS)/floorplan.done: $(STAMPS)/synth.done $(STAMPS)/floorplan.key
+	$(call run,flow/outline.tcl,2_0_outline)
+	$(ORFS) do-floorplan
+	cp $(STAMPS)/floorplan.key $@
+
+$(STAMPS)/global_place.done: $(STAMPS)/floorplan.done $(STAMPS)/global_place.key
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(STAMPS)/global_place.key $@
+
+$(STAMPS)/place.done: $(STAMPS)/global_place.done $(STAMPS)/place.key
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $(STAMPS)/place.key $@
+
+# CHECKS
+# ci-place stops after global placement and fails on an unconstrained endpoint, a constraint that
+# matches nothing, an illegal or overlapping macro, or an unconnected supply pin.
+ci-place: $(STAMPS)/global_place.done
+	$(call run,flow/check_place.tcl,3_9_check_place_func) VGU_CHECK_MODE=func
+	$(call run,flow/check_place.tcl,3_9_check_place_shift) VGU_CHECK_MODE=shift
+	$(call run,flow/check_place.tcl,3_9_check_place_flow) VGU_CHECK_MODE=flow
+
+# These read whatever placed database is there, or the one named by VGU_CHECK_DB and VGU_REPORT_DB.
+check-floorplan:
+	$(call run,scripts/check_floorplan.tcl,3_9_check_floorplan)
+
+report-place:
+	$(call run,flow/report_place.tcl,3_9_report_place)
+
+# Any Tcl script in the flow's environment: make run-tcl SCRIPT=path
+run-tcl:
+	$(ORFS) run RUN_SCRIPT=$(abspath $(SCRIPT)) RUN_LOG_NAME_STEM=$(basename $(notdir $(SCRIPT)))
+
+outline: $(STAMPS)/synth.done
+	$(call run,flow/outline.tcl,2_0_outline)
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+FORCE:
+
+# MODEL
+-include model/murphi/model.mk

@@ -1,0 +1,67 @@
+# DESIGN
+export DESIGN_NAME     = vgu
+export DESIGN_NICKNAME = vgu
+export PLATFORM        = asap7
+
+export VERILOG_FILES   = $(addprefix $(VGU_ROOT)/,$(VGU_RTL))
+export SDC_FILE        = $(VGU_ROOT)/constraints/vgu_flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 909
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+# LVT first, so that flops and clock buffers are LVT.
+export ASAP7_USE_VT    = LVT RVT SLVT
+
+# CORNERS
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SKIP_REPORT_METRICS = 1
+
+# SYNTHESIS
+export CORNER                  = WC
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+# Without the stock adder map and the generic ABC pass, datapaths at this size map faster.
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+
+# FLOORPLAN
+# Outline and SRAM array come from flow/outline.tcl and flow/macros.tcl.
+-include $(VGU_BUILD)/outline.mk
+export PLACE_SITE          = asap7sc7p5t
+export FOOTPRINT_TCL       = $(VGU_ROOT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL  = $(VGU_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(VGU_ROOT)/flow/macros.tcl
+export MACRO_PLACE_HALO    = 2 2
+export VGU_SRAM_CHANNEL    = 12
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export PDN_TCL             = $(VGU_ROOT)/flow/pdn.tcl
+export MAX_ROUTING_LAYER   = M7
+export VGU_FINAL_GROWTH    = 0.08
+export VGU_TARGET_UTIL     = 0.46
+export VGU_ASPECT          = 1.8
+export VGU_TAP_SHARE       = 0.004
+# Cell area that placement adds to the synthesised netlist beyond the scan flops, as measured on the
+# placed runs. At RTL freeze the placed base area is given instead, which fixes the outline.
+export VGU_PLACE_GROWTH    = 0.0
+export VGU_PLACED_CELL_AREA ?=
+
+# PLACEMENT
+export PLACE_DENSITY            = 0.60
+export POST_GLOBAL_PLACE_TCL    = $(VGU_ROOT)/flow/global_place.tcl
+export PRE_DETAIL_PLACE_TCL     = $(VGU_ROOT)/flow/repair_place.tcl
+export POST_DETAIL_PLACE_TCL    = $(VGU_ROOT)/flow/detail_place.tcl
+export VGU_GRANT_MARGIN         = 120
+export VGU_SCAN_CHAINS          = 16
+
+# CLOCK TREE AND REPAIR
+export HOLD_SLACK_MARGIN  = 20
+export SETUP_SLACK_MARGIN = 0
+
+# CHECKS
+export VGU_CHECK_UTIL_LOW  = 40
+export VGU_CHECK_UTIL_HIGH = 46

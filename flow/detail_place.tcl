@@ -1,0 +1,3 @@
+# SUPPLIES
+# Repair buffers added since global placement have no supply nets until they are connected here.
+global_connect

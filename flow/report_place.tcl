@@ -1,0 +1,65 @@
+# Placed timing at the slow corner in the functional mode, with the grant loop on its own.
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty $lib
+}
+if {[info exists ::env(VGU_REPORT_DB)] && $::env(VGU_REPORT_DB) ne ""} {
+  read_db $::env(VGU_REPORT_DB)
+} else {
+  read_db $::env(RESULTS_DIR)/3_place.odb
+}
+read_sdc $::env(VGU_ROOT)/constraints/vgu_func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+proc path_line {path} {
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  format "%9.1f  %-70s %s" [get_property $path slack] $start $end
+}
+
+# SUMMARY
+puts "Slow corner, func mode, placement parasitics"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+set endpoints [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
+puts "setup endpoints below zero: $endpoints"
+
+# WORST PATHS
+puts "\nTen worst setup paths (slack in ps, start point, end point)"
+foreach path [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
+  puts [path_line $path]
+}
+
+# GRANT LOOP
+# From the lanes' request registers through the bank arbiters, back into the lanes' registers and on
+# to the SRAM address and enable pins.
+set requests [get_cells {g_lane*lane_issue/request_bank*}]
+set arbiters [get_pins -of_objects [get_cells {g_bank*arbiter/*}] -filter "direction == output"]
+set lane_registers {}
+foreach pin [all_registers -data_pins] {
+  if {[string match {g_lane*lane_issue/*} [get_full_name $pin]]} { lappend lane_registers $pin }
+}
+set sram_pins [get_pins {g_bank*sram/macro/addr_in* g_bank*sram/macro/ce_in}]
+puts "\nGrant loop: [llength $requests] request registers, [llength $arbiters] arbiter outputs"
+foreach {label targets} [list "into the lane registers" $lane_registers "into the SRAM address and enable" $sram_pins] {
+  set paths [find_timing_paths -from $requests -through $arbiters -to $targets -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    utl::error FLW 960 "no grant loop path $label"
+  }
+  puts "Grant loop $label, worst five:"
+  foreach path $paths {
+    puts [path_line $path]
+  }
+}
+set worst [lindex [find_timing_paths -from $requests -through $arbiters -to [concat $lane_registers $sram_pins] -path_delay max -group_path_count 1 -sort_by_slack] 0]
+puts [format "Grant loop setup slack: %.1f ps" [get_property $worst slack]]
+report_checks -from $requests -through $arbiters -to [concat $lane_registers $sram_pins] -path_delay max -fields {fanout capacitance slew} -digits 1
+
+puts "\nWorst setup path"
+report_checks -path_delay max -fields {fanout capacitance slew} -digits 1
+puts "\nWorst hold path"
+report_checks -path_delay min -digits 1

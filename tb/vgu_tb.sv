@@ -1,0 +1,915 @@
+module vgu_tb;
+  import vgu_model_pkg::*;
+  import vgu_tb_pkg::*;
+
+  // DUT PORTS
+
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic [7:0]   lane_write_valid = '0;
+  wire  [7:0]   lane_write_ready;
+  logic [511:0] lane_write_data = '0;
+  logic [7:0]   lane_index_valid = '0;
+  wire  [7:0]   lane_index_ready;
+  logic [127:0] lane_index = '0;
+  wire  [7:0]   lane_result_valid;
+  logic [7:0]   lane_result_ready = '0;
+  wire  [511:0] lane_result_data;
+  logic         seq_valid = 1'b0;
+  wire          seq_ready;
+  logic [63:0]  seq_data = '0;
+  wire          seq_done_valid;
+  wire  [15:0]  seq_done_data;
+  logic         scan_clk = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  wire  [15:0]  scan_out;
+
+  vgu dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .lane_write_valid  (lane_write_valid),
+    .lane_write_ready  (lane_write_ready),
+    .lane_write_data   (lane_write_data),
+    .lane_index_valid  (lane_index_valid),
+    .lane_index_ready  (lane_index_ready),
+    .lane_index        (lane_index),
+    .lane_result_valid (lane_result_valid),
+    .lane_result_ready (lane_result_ready),
+    .lane_result_data  (lane_result_data),
+    .seq_valid         (seq_valid),
+    .seq_ready         (seq_ready),
+    .seq_data          (seq_data),
+    .seq_done_valid    (seq_done_valid),
+    .seq_done_data     (seq_done_data),
+    .scan_clk          (scan_clk),
+    .scan_mode         (scan_mode),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  // RUN OPTIONS
+
+  string       test_name = "workload";
+  int unsigned seed = 1;
+  real         period_ns = 0.909;
+  bit          options_read = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
+    options_read = 1'b1;
+  end
+
+  // FAILURE
+
+  bit     failed = 1'b0;
+  longint cycle = 0;
+
+  function automatic void fail(string reason);
+    if (failed) return;
+    failed = 1'b1;
+    $display("BENCH FAIL: %s (test %s, edge %0d, %0t)", reason, test_name, cycle, $realtime);
+    $error("%s", reason);
+    $finish;
+  endfunction
+
+  // CLOCKS
+  // The core clock stops low while the unit is in shift mode, so the clock mux never switches on a live edge.
+
+  bit  clk_running = 1'b1;
+  real clk_high_ns;
+  real clk_low_ns;
+
+  initial begin
+    wait (options_read);
+    if (period_ns < 0.1 || period_ns > 100.0) fail($sformatf("+period_ns=%f out of range", period_ns));
+    clk_high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    clk_low_ns = period_ns - clk_high_ns;
+    forever begin
+      #(clk_low_ns * 1ns);
+      if (clk_running) clk = 1'b1;
+      #(clk_high_ns * 1ns);
+      clk = 1'b0;
+    end
+  end
+
+  // BENCH STATE
+
+  vgu_model    model = new();
+  vgu_stimulus stim;
+
+  logic [7:0]   next_write_valid = '0;
+  logic [511:0] next_write_data = '0;
+  logic [7:0]   next_index_valid = '0;
+  logic [127:0] next_index = '0;
+  logic [7:0]   next_result_ready = '0;
+  logic         next_seq_valid = 1'b0;
+  logic [63:0]  next_seq_data = '0;
+
+  // checks
+  bit [3:0]     reset_history = '0;    // bit n: rst_n sampled low n edges ago
+  bit           judging = 1'b0;
+  longint       first_open_edge = -1;
+  bit           probe_latency = 1'b0;
+  bit           probe_index_ready = 1'b0;
+  bit           last_judged = 1'b0;
+  logic [7:0]   last_result_valid;
+  logic [7:0]   last_result_ready;
+  logic [511:0] last_result_data;
+  longint       overflow_deadline[$];
+  int           overflow_need[$];
+
+  // counters
+  longint writes_total = 0;
+  longint results_total = 0;
+  longint indices_total = 0;
+  longint packets_total = 0;
+  longint reports_total = 0;
+  longint lane_writes[8];
+  longint lane_writes_base[8];         // at the last reset
+  longint lane_results[8];
+  longint last_progress = 0;
+  longint first_write_edge = -1;
+  longint last_result_edge = -1;
+  longint results_at_last_write = 0;
+
+  // throughput section: per-edge writes plus results over eight gathers in the middle of the sustained run
+  int     section_state = 0;           // 0 off, 1 armed, 2 recording, 3 done
+  longint section_threshold;
+  longint section_base_writes;
+  longint section_length;
+  longint section_start;
+  int     section_elements[$];
+  int     section_writes[$];
+
+  // OUTPUT CHECKS
+
+  function automatic void check_outputs();
+    bit closed = reset_history[2] | reset_history[3];
+
+    if ($isunknown({lane_write_ready, lane_index_ready, lane_result_valid, seq_ready, seq_done_valid}))
+      fail($sformatf("ready or valid output unknown: write_ready %b index_ready %b result_valid %b seq_ready %b seq_done_valid %b",
+                     lane_write_ready, lane_index_ready, lane_result_valid, seq_ready, seq_done_valid));
+    for (int lane = 0; lane < 8; lane++)
+      if (lane_result_valid[lane] && $isunknown(lane_result_data[64*lane +: 64]))
+        fail($sformatf("lane %0d result data unknown while valid", lane));
+    if (seq_done_valid && $isunknown(seq_done_data))
+      fail("seq_done_data unknown while seq_done_valid is high");
+
+    if (closed && (|{lane_write_ready, lane_index_ready, lane_result_valid, seq_ready, seq_done_valid}))
+      fail($sformatf("output high between edges e+2 and e+k+2 of a reset: write_ready %b index_ready %b result_valid %b seq_ready %b seq_done_valid %b",
+                     lane_write_ready, lane_index_ready, lane_result_valid, seq_ready, seq_done_valid));
+
+    if (cycle == first_open_edge) begin
+      if (!(&lane_write_valid) || !(|lane_index_valid) || !seq_valid)
+        fail("bench: nothing offered at the first edge after reset");
+      for (int lane = 0; lane < 8; lane++) begin
+        if (lane_write_valid[lane] && !lane_write_ready[lane])
+          fail($sformatf("lane %0d lane_write_ready low at edge e+k+3, the first edge allowed after reset", lane));
+        if (lane_index_valid[lane] && !lane_index_ready[lane])
+          fail($sformatf("lane %0d lane_index_ready low at edge e+k+3, the first edge allowed after reset", lane));
+      end
+      if (!seq_ready)
+        fail("seq_ready low at edge e+k+3, the first edge allowed after reset");
+    end
+
+    if (last_judged && !(|reset_history[3:1]))
+      for (int lane = 0; lane < 8; lane++)
+        if (last_result_valid[lane] && !last_result_ready[lane]) begin
+          if (!lane_result_valid[lane])
+            fail($sformatf("lane %0d dropped lane_result_valid before the result was taken", lane));
+          else if (lane_result_data[64*lane +: 64] !== last_result_data[64*lane +: 64])
+            fail($sformatf("lane %0d changed lane_result_data from %h to %h before the result was taken",
+                           lane, last_result_data[64*lane +: 64], lane_result_data[64*lane +: 64]));
+        end
+    last_result_valid = lane_result_valid;
+    last_result_ready = lane_result_ready;
+    last_result_data = lane_result_data;
+    last_judged = 1'b1;
+  endfunction
+
+  // TRANSFERS
+
+  function automatic void transfers(output logic [7:0] write_taken, output logic [7:0] index_taken, output logic seq_taken);
+    longint elements_before = writes_total + results_total;
+    longint writes_before = writes_total;
+    write_taken = '0;
+    index_taken = '0;
+    seq_taken = 1'b0;
+
+    if (seq_done_valid) begin
+      if (!model.report(seq_done_data, cycle)) fail(model.error);
+      reports_total++;
+      last_progress = cycle;
+    end
+
+    for (int lane = 0; lane < 8; lane++)
+      if (lane_result_valid[lane] && lane_result_ready[lane]) begin
+        if (!model.result(lane, lane_result_data[64*lane +: 64], cycle)) fail(model.error);
+        if (probe_latency && model.latency != MIN_LATENCY)
+          fail($sformatf("lane %0d result taken %0d edges after its index, expected exactly %0d (row written, no collision, ready high)",
+                         lane, model.latency, MIN_LATENCY));
+        results_total++;
+        lane_results[lane]++;
+        last_result_edge = cycle;
+        last_progress = cycle;
+      end
+
+    for (int lane = 0; lane < 8; lane++)
+      if (lane_write_valid[lane] && lane_write_ready[lane]) begin
+        if (stim.write_queue[lane].size() == 0 || stim.write_queue[lane][0] !== lane_write_data[64*lane +: 64])
+          fail($sformatf("bench: lane %0d write transfer does not match its queue", lane));
+        model.write(lane, lane_write_data[64*lane +: 64], cycle);
+        void'(stim.write_queue[lane].pop_front());
+        write_taken[lane] = 1'b1;
+        lane_writes[lane]++;
+        writes_total++;
+        if (first_write_edge < 0) first_write_edge = cycle;
+        last_progress = cycle;
+      end
+    if (|write_taken) begin
+      longint fewest = lane_writes[0] - lane_writes_base[0];
+      results_at_last_write = results_total;
+      for (int lane = 1; lane < 8; lane++)
+        if (lane_writes[lane] - lane_writes_base[lane] < fewest) fewest = lane_writes[lane] - lane_writes_base[lane];
+      // A row takes one element of every lane, so a lane can be at most its two queue entries ahead of the slowest.
+      for (int lane = 0; lane < 8; lane++)
+        if (lane_writes[lane] - lane_writes_base[lane] > fewest + 2)
+          fail($sformatf("lane %0d has %0d writes accepted, %0d more than the slowest lane; its write queue holds two",
+                         lane, lane_writes[lane] - lane_writes_base[lane], lane_writes[lane] - lane_writes_base[lane] - fewest));
+    end
+
+    for (int lane = 0; lane < 8; lane++)
+      if (lane_index_valid[lane] && lane_index_ready[lane]) begin
+        if (stim.index_queue[lane].size() == 0 || stim.index_queue[lane][0] !== lane_index[16*lane +: 16])
+          fail($sformatf("bench: lane %0d index transfer does not match its queue", lane));
+        model.index(lane, lane_index[16*lane +: 16], cycle);
+        void'(stim.index_queue[lane].pop_front());
+        index_taken[lane] = 1'b1;
+        indices_total++;
+        last_progress = cycle;
+      end else if (probe_index_ready && lane_index_valid[lane]) begin
+        fail($sformatf("lane %0d lane_index_ready low although the lane takes results at full rate and its indices are conflict-free on written rows",
+                       lane));
+      end
+
+    if (seq_valid && seq_ready) begin
+      packet_kind_e kind;
+      if (stim.seq_queue.size() == 0 || stim.seq_queue[0] !== seq_data)
+        fail("bench: packet transfer does not match the queue");
+      if (model.rejections_waiting() > 0)
+        fail($sformatf("packet %h accepted while a rejection (tag %0d) was waiting to be reported",
+                       seq_data, model.rejections[0].tag));
+      kind = model.packet(seq_data, cycle);
+      if (kind == PACKET_GATHER && model.outstanding() > 4) begin
+        overflow_deadline.push_back(cycle + 2);
+        overflow_need.push_back(model.next_report + model.outstanding() - 4);
+      end
+      void'(stim.seq_queue.pop_front());
+      seq_taken = 1'b1;
+      packets_total++;
+      last_progress = cycle;
+    end
+
+    // A completion report may trail the completion behind a queued report, so the limit of four
+    // outstanding gathers is judged two edges after each acceptance.
+    while (overflow_deadline.size() > 0 && overflow_deadline[0] <= cycle) begin
+      if (model.next_report < overflow_need[0])
+        fail($sformatf("a GATHER was accepted at edge %0d while four gathers were outstanding", overflow_deadline[0] - 2));
+      void'(overflow_deadline.pop_front());
+      void'(overflow_need.pop_front());
+    end
+
+    if (section_state == 1 && lane_writes[0] - section_base_writes >= section_threshold) begin
+      section_state = 2;
+      section_start = cycle;
+    end
+    if (section_state == 2) begin
+      section_elements.push_back(int'(writes_total + results_total - elements_before));
+      section_writes.push_back(int'(writes_total - writes_before));
+      if (section_elements.size() == section_length) section_state = 3;
+    end
+  endfunction
+
+  function automatic void flush();
+    model.reset();
+    lane_writes_base = lane_writes;
+    stim.clear();
+    overflow_deadline.delete();
+    overflow_need.delete();
+  endfunction
+
+  // EDGE PROCESS
+  // Outputs are sampled at the rising edge and inputs change at the falling edge, clear of any derived clock.
+
+  always @(posedge clk) begin : edge_process
+    logic [7:0] write_taken, index_taken;
+    logic seq_taken;
+    cycle++;
+    reset_history = {reset_history[2:0], !rst_n};
+    if (!judging && reset_history[2]) judging = 1'b1;
+    write_taken = '0;
+    index_taken = '0;
+    seq_taken = 1'b0;
+    if (judging && !failed) begin
+      check_outputs();
+      transfers(write_taken, index_taken, seq_taken);
+    end
+    if (reset_history[1] && !reset_history[2]) flush();
+    stim.drive(cycle + 1, lane_write_valid, write_taken, lane_index_valid, index_taken, seq_valid, seq_taken,
+               next_write_valid, next_write_data, next_index_valid, next_index, next_result_ready,
+               next_seq_valid, next_seq_data);
+  end
+
+  always @(negedge clk) begin
+    lane_write_valid <= next_write_valid;
+    lane_write_data <= next_write_data;
+    lane_index_valid <= next_index_valid;
+    lane_index <= next_index;
+    lane_result_ready <= next_result_ready;
+    seq_valid <= next_seq_valid;
+    seq_data <= next_seq_data;
+  end
+
+  // WAITING
+
+  task automatic settle();
+    @(negedge clk);
+    #(period_ns / 4.0 * 1ns);
+  endtask
+
+  task automatic run_cycles(int count);
+    repeat (count) settle();
+  endtask
+
+  task automatic drain(string what, int limit = 30000);
+    longint start = cycle;
+    last_progress = cycle;
+    forever begin
+      settle();
+      if (stim.empty() && model.idle()) break;
+      if (cycle - last_progress > 2500)
+        fail($sformatf("%s: no transfer for 2500 cycles; %s", what, model.state_text()));
+      if (cycle - start > limit)
+        fail($sformatf("%s: not finished after %0d cycles; %s", what, limit, model.state_text()));
+    end
+  endtask
+
+  task automatic wait_writes(string what, int remaining = 0);
+    longint start = cycle;
+    while (stim.writes_left() > remaining) begin
+      if (cycle - start > 20000) fail($sformatf("%s: writes not accepted; %s", what, model.state_text()));
+      settle();
+    end
+  endtask
+
+  // Waits until a transfer on the port will happen at the next edge.
+  task automatic wait_transfer(port_e port, bit required = 1'b1);
+    longint start = cycle;
+    forever begin
+      bit hit;
+      case (port)
+        PORT_WRITE:  hit = |(lane_write_valid & lane_write_ready);
+        PORT_INDEX:  hit = |(lane_index_valid & lane_index_ready);
+        PORT_RESULT: hit = |(lane_result_valid & lane_result_ready);
+        default:     hit = seq_valid & seq_ready;
+      endcase
+      if (hit) break;
+      if (cycle - start > (required ? 3000 : 200)) begin
+        if (required) fail($sformatf("no transfer on port %s to reset on", port.name()));
+        break;
+      end
+      settle();
+    end
+  endtask
+
+  // RESET AND SHIFT MODE
+  // Called at a settle point, so rst_n is sampled low first at the next edge, e.
+
+  task automatic do_reset(int edges, bit check_open);
+    longint first_low = cycle + 1;
+    rst_n = 1'b0;
+    repeat (edges) settle();
+    rst_n = 1'b1;
+    if (edges < 2) settle();
+    stim.next_tag = stim.pick(0, 255);
+    if (check_open) first_open_edge = first_low + edges + 3;
+  endtask
+
+  task automatic shift_mode(int shift_cycles);
+    stim.freeze = 1'b1;
+    run_cycles(3);
+    flush();
+    judging = 1'b0;
+    last_judged = 1'b0;
+    clk_running = 1'b0;
+    #(period_ns * 1ns);
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    repeat (shift_cycles) begin
+      scan_in = 16'(stim.random32());
+      #5ns scan_clk = 1'b1;
+      #5ns scan_clk = 1'b0;
+    end
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    #1ns clk_running = 1'b1;
+    settle();
+    do_reset(2, 1'b0);
+    stim.freeze = 1'b0;
+  endtask
+
+  // LATENCY PROBE
+  // The source is written first, then every lane sends conflict-free indices at full rate.
+
+  task automatic latency_probe(int sew_code, int regs_code);
+    int size = size_of(sew_code, regs_code);
+    stim.set_rates(100, 100, 100, 100);
+    stim.defer_indices = 1'b1;
+    stim.plan_config(sew_code, regs_code);
+    stim.plan_gather(size < 256 ? size : 256, PATTERN_IDENTITY);
+    stim.defer_indices = 1'b0;
+    wait_writes("latency probe");
+    run_cycles(12);
+    probe_latency = 1'b1;
+    probe_index_ready = 1'b1;
+    stim.release_indices();
+    drain("latency probe");
+    probe_latency = 1'b0;
+    probe_index_ready = 1'b0;
+  endtask
+
+  task automatic quiet(int cycles);
+    stim.set_rates(100, 100, 100, 100);
+    run_cycles(cycles);
+    if (!stim.empty() || !model.idle()) fail($sformatf("activity after the run drained; %s", model.state_text()));
+  endtask
+
+  // TESTS
+
+  task automatic test_workload();
+    longint gather256;
+    real peak;
+    real sustained;
+
+    stim.set_rates(100, 100, 100, 100);
+    first_write_edge = -1;
+    stim.plan_config(0, 0);
+    stim.plan_gather(256, PATTERN_IDENTITY);
+    drain("gather256");
+    gather256 = last_result_edge - first_write_edge;
+
+    section_state = 1;
+    section_base_writes = lane_writes[0];
+    section_threshold = 4 * 128;
+    section_length = 8 * 128;
+    stim.plan_config(0, 2);
+    repeat (16) stim.plan_gather(1024, PATTERN_IDENTITY);
+    drain("sustained gathers");
+    if (section_state != 3) fail("the sustained run ended before its measurement section closed");
+    begin
+      int total = 0;
+      int writes = 0;
+      int best = 0;
+      int best_start = 0;
+      int running = 0;
+      for (int at = 0; at < section_length; at++) begin
+        total += section_elements[at];
+        writes += section_writes[at];
+        running += section_elements[at];
+        if (at >= 64) running -= section_elements[at - 64];
+        if (at >= 63 && running > best) begin
+          best = running;
+          best_start = at - 63;
+        end
+      end
+      peak = real'(best) / 64.0;
+      sustained = real'(total) / real'(section_length);
+      $display("sustained section: edges %0d to %0d, %0d writes and %0d results; best 64 cycles from edge %0d",
+               section_start, section_start + section_length - 1, writes, total - writes, section_start + best_start);
+    end
+
+    $display("FIGURE gather256_cycles %0d", gather256);
+    $display("FIGURE peak_elements_per_cycle %0.3f", peak);
+    $display("FIGURE sustained_elements_per_cycle %0.3f", sustained);
+    if (gather256 > 80)
+      fail($sformatf("256-element gather took %0d cycles from first write to last result, limit 80", gather256));
+    if (peak < 16.0)
+      fail($sformatf("overlapped gathers moved at most %0.3f elements per cycle over 64 cycles, expected 16", peak));
+  endtask
+
+  task automatic test_collisions();
+    latency_probe(0, 0);
+    stim.set_rates(100, 100, 100, 100);
+    stim.plan_config(0, 0);
+    stim.plan_gather(256, PATTERN_ONE_BANK);
+    stim.plan_gather(256, PATTERN_PAIRS);
+    stim.plan_gather(256, PATTERN_SAME);
+    stim.plan_config(1, 1);
+    stim.plan_gather(256, PATTERN_ONE_BANK);
+    stim.plan_config(3, 3);
+    stim.plan_gather(256, PATTERN_ONE_BANK);
+    stim.plan_gather(256, PATTERN_SAME);
+    stim.plan_config(0, 2);
+    stim.plan_gather(1024, PATTERN_RANDOM);
+    stim.plan_gather(700, PATTERN_PAIRS);
+    stim.plan_config(2, 3);
+    stim.plan_gather(512, PATTERN_ONE_BANK);
+    drain("collisions at full rate");
+
+    for (int round = 0; round < 3; round++) begin
+      stim.random_rates(40);
+      stim.plan_config(round, 3 - round);
+      stim.plan_gather(size_of(round, 3 - round), PATTERN_ONE_BANK);
+      stim.plan_gather(size_of(round, 3 - round), PATTERN_SAME);
+      stim.plan_gather(size_of(round, 3 - round) / 2, PATTERN_PAIRS);
+    end
+    drain("collisions with stalls");
+  endtask
+
+  task automatic test_backpressure();
+    longint hold_end;
+    longint others_before[8];
+
+    stim.set_rates(100, 100, 100, 100);
+    for (int lane = 0; lane < 8; lane++) stim.ready_percent[lane] = 10 + 11 * lane;
+    stim.plan_config(0, 0);
+    stim.plan_gather(256, PATTERN_IDENTITY);
+    stim.plan_gather(256, PATTERN_RANDOM);
+    stim.plan_config(1, 2);
+    stim.plan_gather(512, PATTERN_WIDE);
+    stim.plan_config(0, 2);
+    stim.plan_gather(1024, PATTERN_IDENTITY);
+    stim.plan_config(3, 0);
+    stim.plan_gather(32, PATTERN_RANDOM);
+    stim.plan_gather(17, PATTERN_RANDOM);
+    drain("random result ready");
+
+    // lane skew
+    stim.set_rates(100, 100, 100, 100);
+    for (int lane = 0; lane < 8; lane++) others_before[lane] = lane_results[lane];
+    hold_end = cycle + 1500;
+    stim.ready_hold_until[5] = hold_end;
+    stim.plan_config(1, 0);
+    repeat (8) stim.plan_gather(128, PATTERN_IDENTITY);
+    stim.plan_config(0, 1);
+    repeat (3) stim.plan_gather(512, PATTERN_RANDOM);
+    while (cycle < hold_end - 2) settle();
+    $display("lane skew: lane 5 held for 1500 cycles, lane 0 took %0d results meanwhile, %0d gathers outstanding",
+             lane_results[0] - others_before[0], model.outstanding());
+    if (lane_results[5] != others_before[5]) fail("lane 5 took a result while its lane_result_ready was low");
+    drain("lane skew release");
+
+    stim.set_rates(100, 100, 100, 100);
+    stim.ready_hold_until[0] = cycle + 800;
+    for (int lane = 1; lane < 8; lane++) stim.ready_percent[lane] = 50;
+    stim.plan_config(0, 0);
+    repeat (6) stim.plan_gather(256, PATTERN_RANDOM);
+    drain("lane 0 skew with random ready");
+  endtask
+
+  task automatic test_stalls();
+    for (int round = 0; round < 6; round++) begin
+      stim.random_rates(15);
+      repeat (3) stim.random_gather(0);
+      drain($sformatf("stall round %0d", round));
+    end
+    stim.random_rates(5);
+    for (int lane = 0; lane < 8; lane++) stim.write_percent[lane] = 100;
+    stim.plan_config(0, 2);
+    stim.plan_gather(1024, PATTERN_IDENTITY);
+    stim.plan_gather(1024, PATTERN_RANDOM);
+    drain("slow index and result ports");
+    stim.set_rates(100, 100, 100, 100);
+    for (int lane = 0; lane < 8; lane++) stim.write_percent[lane] = lane == 3 ? 10 : 100;
+    stim.plan_config(1, 1);
+    stim.plan_gather(256, PATTERN_IDENTITY);
+    stim.plan_gather(256, PATTERN_RANDOM);
+    drain("one slow writer");
+  endtask
+
+  task automatic test_range();
+    stim.set_rates(100, 100, 100, 100);
+    stim.plan_config(0, 0);
+    stim.plan_gather(256, PATTERN_WIDE);
+    stim.plan_gather(256, PATTERN_OUT);
+    stim.plan_gather(256, PATTERN_IDENTITY);
+    stim.plan_gather(100, PATTERN_EDGES);
+    stim.plan_config(2, 1);
+    stim.plan_gather(128, PATTERN_OUT);
+    stim.plan_gather(128, PATTERN_WIDE);
+    stim.plan_config(0, 3);
+    stim.plan_gather(2048, PATTERN_OUT);
+    stim.plan_gather(2048, PATTERN_EDGES);
+    stim.plan_config(3, 3);
+    stim.plan_gather(256, PATTERN_EDGES);
+    drain("out-of-range indices");
+
+    // Gather A has only out-of-range indices and a slow fill, so it could be released before its source is in.
+    stim.set_rates(100, 100, 100, 100);
+    stim.plan_config(0, 2);
+    stim.plan_gather(256, PATTERN_OUT);
+    stim.plan_gather(1024, PATTERN_RANDOM);
+    stim.plan_config(0, 0);
+    stim.plan_gather(256, PATTERN_IDENTITY);
+    stim.plan_config(0, 2);
+    stim.plan_gather(1024, PATTERN_OUT);
+    stim.plan_gather(1024, PATTERN_IDENTITY);
+    stim.write_every = 4;
+    wait_writes("slow source of gather A", 128 + 32 + 128);
+    stim.write_every = 1;
+    drain("gathers after an all out-of-range gather");
+
+    stim.random_rates(30);
+    for (int round = 0; round < 4; round++) begin
+      stim.plan_config(stim.pick(0, 3), stim.pick(0, 3));
+      stim.plan_gather(stim.pick(1, 256), stim.chance(50) ? PATTERN_OUT : PATTERN_WIDE);
+    end
+    drain("random out-of-range gathers");
+  endtask
+
+  task automatic test_eight();
+    stim.set_rates(100, 100, 100, 100);
+    stim.plan_config(0, 3);
+    stim.plan_gather(2048, PATTERN_IDENTITY);
+    stim.plan_config(0, 0);
+    stim.plan_gather(256, PATTERN_RANDOM);
+    stim.plan_config(0, 3);
+    stim.plan_gather(2048, PATTERN_REVERSE);
+    stim.plan_config(1, 3);
+    stim.plan_gather(1024, PATTERN_REVERSE);
+    stim.plan_config(2, 3);
+    stim.plan_gather(512, PATTERN_RANDOM);
+    stim.plan_config(3, 3);
+    stim.plan_gather(256, PATTERN_IDENTITY);
+    drain("eight-register gathers");
+
+    for (int round = 0; round < 10; round++) begin
+      int sew_code = stim.pick(0, 3);
+      int regs_code = round % 2 == 0 ? 3 : stim.pick(0, 3);
+      stim.plan_config(sew_code, regs_code);
+      stim.plan_gather(stim.chance(50) ? size_of(sew_code, regs_code) : stim.pick(1, size_of(sew_code, regs_code)),
+                  stim.chance(50) ? PATTERN_REVERSE : PATTERN_RANDOM);
+    end
+    drain("mixed SEW and R back to back");
+
+    stim.random_rates(40);
+    stim.plan_config(0, 3);
+    stim.plan_gather(2048, PATTERN_RANDOM);
+    stim.plan_gather(1500, PATTERN_WIDE);
+    stim.plan_gather(2048, PATTERN_REVERSE);
+    drain("eight-register gathers with stalls");
+
+    latency_probe(3, 3);
+  endtask
+
+  task automatic test_packets();
+    stim.set_rates(100, 100, 100, 100);
+
+    // unknown types and counts out of range
+    for (int kind = 0; kind < 16; kind++)
+      if (kind != 1 && kind != 2) begin
+        stim.plan_unknown(kind);
+      end
+    stim.plan_config(0, 0);
+    stim.plan_gather(0, PATTERN_IDENTITY);
+    stim.plan_gather(257, PATTERN_IDENTITY);
+    stim.plan_gather(4095, PATTERN_IDENTITY);
+    stim.plan_gather(256, PATTERN_IDENTITY);
+    stim.plan_config(3, 3);
+    stim.plan_gather(257, PATTERN_IDENTITY);
+    stim.plan_gather(256, PATTERN_RANDOM);
+    drain("rejected packets");
+
+    // share rule
+    stim.plan_config(0, 0);
+    stim.plan_gather(100, PATTERN_IDENTITY);
+    stim.plan_gather(256, PATTERN_IDENTITY);
+    stim.plan_gather(100, PATTERN_RANDOM);
+    stim.plan_gather(1, PATTERN_IDENTITY);
+    stim.plan_gather(33, PATTERN_RANDOM);
+    stim.plan_gather(255, PATTERN_REVERSE);
+    stim.plan_config(1, 2);
+    stim.plan_gather(300, PATTERN_RANDOM);
+    stim.plan_gather(129, PATTERN_IDENTITY);
+    stim.plan_config(3, 1);
+    stim.plan_gather(37, PATTERN_RANDOM);
+    stim.plan_gather(5, PATTERN_IDENTITY);
+    drain("partial shares");
+
+    // configuration changes and ignored bits
+    for (int round = 0; round < 12; round++) begin
+      int sew_code = stim.pick(0, 3);
+      int regs_code = stim.pick(0, 3);
+      if (stim.chance(30)) stim.plan_config(stim.pick(0, 3), stim.pick(0, 3), stim.random64());
+      stim.plan_config(sew_code, regs_code, stim.random64());
+      stim.plan_gather(stim.pick(1, size_of(sew_code, regs_code)), PATTERN_RANDOM, stim.random64());
+      if (stim.chance(40)) begin
+        stim.plan_unknown(stim.pick(3, 15));
+      end
+    end
+    drain("configuration changes");
+
+    // rejections among outstanding gathers, packets offered back to back
+    stim.plan_config(0, 2);
+    stim.plan_gather(1024, PATTERN_RANDOM);
+    stim.plan_gather(1025, PATTERN_RANDOM);
+    stim.plan_gather(1024, PATTERN_IDENTITY);
+    stim.plan_unknown(15);
+    stim.plan_gather(512, PATTERN_RANDOM);
+    stim.plan_gather(1024, PATTERN_RANDOM);
+    stim.plan_gather(0, PATTERN_RANDOM);
+    stim.plan_gather(1024, PATTERN_RANDOM);
+    stim.plan_gather(1024, PATTERN_RANDOM);
+    drain("rejections between gathers");
+
+    // sources and indices ahead of the GATHER packet
+    stim.seq_hold_until = cycle + 200;
+    stim.plan_config(1, 1);
+    stim.plan_gather(256, PATTERN_RANDOM);
+    stim.plan_gather(200, PATTERN_IDENTITY);
+    drain("writes and indices before their GATHER");
+    stim.seq_percent = 5;
+    stim.plan_config(0, 0);
+    repeat (4) stim.plan_gather(256, PATTERN_RANDOM);
+    drain("slow sequencer");
+    stim.seq_percent = 100;
+    latency_probe(1, 0);
+  endtask
+
+  task automatic test_reset();
+    stim.set_rates(100, 100, 100, 100);
+
+    // one-edge reset mid-traffic; the configuration returns to SEW 8 and R = 1
+    stim.plan_config(1, 1);
+    stim.plan_gather(256, PATTERN_RANDOM);
+    stim.plan_gather(256, PATTERN_IDENTITY);
+    stim.plan_gather(256, PATTERN_RANDOM);
+    run_cycles(45);
+    do_reset(1, 1'b1);
+    stim.plan_gather(256, PATTERN_IDENTITY);
+    stim.plan_gather(256, PATTERN_RANDOM);
+    drain("gathers after a one-edge reset");
+
+    // reset sampled with a write transfer
+    stim.plan_config(0, 2);
+    stim.plan_gather(1024, PATTERN_RANDOM);
+    run_cycles(20);
+    wait_transfer(PORT_WRITE);
+    do_reset(2, 1'b1);
+    stim.plan_config(2, 1);
+    stim.plan_gather(128, PATTERN_RANDOM);
+    drain("gather after a reset on a write");
+
+    // reset sampled with an index transfer
+    stim.plan_config(0, 1);
+    stim.plan_gather(512, PATTERN_RANDOM);
+    run_cycles(30);
+    wait_transfer(PORT_INDEX);
+    do_reset(3, 1'b1);
+    stim.plan_gather(256, PATTERN_RANDOM);
+    drain("gather after a reset on an index");
+
+    // reset sampled with a result transfer
+    for (int lane = 0; lane < 8; lane++) stim.ready_percent[lane] = 60;
+    stim.plan_config(0, 2);
+    stim.plan_gather(1024, PATTERN_RANDOM);
+    run_cycles(40);
+    wait_transfer(PORT_RESULT);
+    do_reset(1, 1'b1);
+    stim.plan_config(1, 0);
+    stim.plan_gather(128, PATTERN_IDENTITY);
+    drain("gather after a reset on a result");
+    stim.set_rates(100, 100, 100, 100);
+
+    // reset sampled with a packet, and a long reset
+    stim.plan_config(0, 0);
+    repeat (6) stim.plan_gather(256, PATTERN_RANDOM);
+    run_cycles(30);
+    wait_transfer(PORT_SEQ);
+    do_reset(7, 1'b1);
+    stim.plan_gather(200, PATTERN_IDENTITY);
+    drain("gather after a long reset");
+
+    // resets close together, then a reset while idle
+    stim.plan_config(3, 3);
+    stim.plan_gather(256, PATTERN_RANDOM);
+    run_cycles(stim.pick(5, 30));
+    do_reset(1, 1'b0);
+    run_cycles(2);
+    do_reset(2, 1'b1);
+    stim.plan_gather(256, PATTERN_RANDOM);
+    drain("gather after two resets");
+    run_cycles(5);
+    do_reset(4, 1'b1);
+    stim.plan_config(0, 0);
+    stim.plan_gather(256, PATTERN_IDENTITY);
+    drain("gather after an idle reset");
+
+    // shift mode, then reset
+    stim.plan_config(0, 2);
+    stim.plan_gather(1024, PATTERN_RANDOM);
+    run_cycles(60);
+    shift_mode(64);
+    stim.plan_config(0, 0);
+    stim.plan_gather(256, PATTERN_RANDOM);
+    stim.plan_gather(256, PATTERN_IDENTITY);
+    drain("gathers after shift mode");
+    latency_probe(0, 0);
+  endtask
+
+  task automatic test_chain();
+    latency_probe(0, 0);
+
+    stim.set_rates(100, 100, 100, 100);
+    stim.write_every = 3;
+    stim.plan_config(0, 2);
+    stim.plan_gather(1024, PATTERN_IDENTITY);
+    drain("chained four-register gather");
+    if (results_at_last_write < results_total - 256)
+      fail($sformatf("only %0d of 1024 results arrived before the last source write; reads of written rows wait for the fill",
+                     1024 - (results_total - results_at_last_write)));
+
+    stim.write_every = 2;
+    stim.plan_config(0, 3);
+    stim.plan_gather(2048, PATTERN_IDENTITY);
+    drain("chained eight-register gather");
+    if (results_at_last_write < results_total - 1024)
+      fail($sformatf("only %0d of 2048 results arrived before the last source write",
+                     2048 - (results_total - results_at_last_write)));
+
+    stim.write_every = 1;
+    for (int lane = 0; lane < 8; lane++) stim.write_percent[lane] = 30;
+    stim.plan_config(1, 1);
+    repeat (4) stim.plan_gather(256, PATTERN_IDENTITY);
+    stim.plan_config(0, 0);
+    repeat (4) stim.plan_gather(256, PATTERN_RANDOM);
+    drain("chained gathers with random writes");
+  endtask
+
+  task automatic test_random();
+    for (int phase = 0; phase < 20; phase++) begin
+      stim.set_rates(100, 100, 100, 100);
+      if (stim.chance(70)) stim.random_rates(stim.pick(10, 90));
+      if (stim.chance(20)) stim.write_every = stim.pick(2, 4);
+      if (stim.chance(15)) stim.ready_hold_until[stim.pick(0, 7)] = cycle + stim.pick(50, 900);
+      if (stim.chance(10)) stim.seq_hold_until = cycle + stim.pick(10, 200);
+      repeat (stim.pick(1, 6)) stim.random_gather(15);
+      if (stim.chance(20)) begin
+        run_cycles(stim.pick(1, 300));
+        if (stim.chance(50)) wait_transfer(port_e'(stim.pick(0, 2)), 1'b0);
+        do_reset(stim.pick(1, 4), 1'b0);
+      end else begin
+        drain($sformatf("random phase %0d", phase));
+      end
+    end
+    stim.set_rates(100, 100, 100, 100);
+    stim.plan_config(0, 0);
+    stim.plan_gather(256, PATTERN_RANDOM);
+    drain("random closing gather");
+  endtask
+
+  // MAIN
+
+  initial begin : main
+    wait (options_read);
+    stim = new(seed);
+    run_cycles(1);
+    do_reset(3, 1'b0);
+    run_cycles(4);
+
+    case (test_name)
+      "workload":     test_workload();
+      "collisions":   test_collisions();
+      "backpressure": test_backpressure();
+      "stalls":       test_stalls();
+      "range":        test_range();
+      "eight":        test_eight();
+      "packets":      test_packets();
+      "reset":        test_reset();
+      "chain":        test_chain();
+      "random":       test_random();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    quiet(40);
+    if (failed) $finish;
+    $display("checked %0d writes, %0d indices, %0d results, %0d packets, %0d reports in %0d cycles",
+             writes_total, indices_total, results_total, packets_total, reports_total, cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+  // WATCHDOG
+
+  initial begin : watchdog
+    #(1ns);
+    #(period_ns * 400000.0 * 1ns);
+    fail("watchdog: the run did not finish within 400000 cycles");
+  end
+
+endmodule
