@@ -31,7 +31,7 @@ ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # A project script in the flow's environment: $(call run,SCRIPT,LOG)
 run = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: all synth floorplan global-place place ci-place check-floorplan report-place run-tcl outline clean FORCE
+.PHONY: all synth floorplan global-place place ci-place check-floorplan report-place placement-map run-tcl outline clean FORCE
 all: place
 
 synth:        $(STAMPS)/synth.done
@@ -92,6 +92,13 @@ check-floorplan:
 
 report-place:
 	$(call run,flow/report_place.tcl,3_9_report_place)
+
+# Picture of the placement, one colour a unit (VGU_MAP_BY=lane: one a lane)
+placement-map:
+	$(call run,flow/placement_map.tcl,3_9_placement_map) VGU_MAP_DB=$(RESULTS)/3_place.odb \
+	  VGU_MAP_TSV=$(BUILD_DIR)/reports/placement_map.tsv
+	klayout -zz -r flow/placement_map.py -rd table=$(BUILD_DIR)/reports/placement_map.tsv \
+	  -rd image=$(BUILD_DIR)/reports/placed.png
 
 # Any Tcl script in the flow's environment: make run-tcl SCRIPT=path
 run-tcl:

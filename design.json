@@ -25,7 +25,7 @@
     "files": ["model/vgu_model.sv", "tb/vgu_tb_pkg.sv", "tb/vgu_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 10,
+    "seconds": 5,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

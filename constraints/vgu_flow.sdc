@@ -1,7 +1,6 @@
-# Implementation constraints of the VGU: both clocks, with scan_mode and scan_en left free so that
-# placement and repair see functional and shift paths in one session. Times in ps, capacitance in fF.
-
 # CLOCKS
+# The flow times both clocks and leaves scan_mode and scan_en free, so that placement and repair see
+# functional and shift paths in one session. Times in ps and loads in fF.
 create_clock -name clk -period 909 [get_ports clk]
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 27 [get_clocks {clk scan_clk}]

@@ -1,6 +1,5 @@
-# Functional mode of the VGU. Times in ps, capacitance in fF.
-
 # CLOCK
+# Times in ps and loads in fF, the units of the kit's Liberty.
 create_clock -name clk -period 909 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]

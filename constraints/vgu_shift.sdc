@@ -1,6 +1,5 @@
-# Scan shift mode of the VGU. Times in ps, capacitance in fF.
-
 # CLOCK
+# Times in ps and loads in fF, the units of the kit's Liberty.
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 27 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]

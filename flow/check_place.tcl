@@ -1,6 +1,3 @@
-# Gate after global placement, in one mode a session: the mode's SDC must match what it names and
-# leave no endpoint unconstrained, and in the functional session the SRAMs must be legal and every
-# supply pin connected.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -10,6 +7,7 @@ set report_dir $::env(REPORTS_DIR)
 set failures {}
 
 # CONSTRAINTS
+# One mode a session, as the SDCs hold each other's case analysis.
 set sdc_log $report_dir/3_9_check_$mode.sdc.log
 sta::redirect_file_begin $sdc_log
 read_sdc $::env(VGU_ROOT)/constraints/vgu_$mode.sdc

@@ -19,8 +19,9 @@ if {[dict size $banks] != 16} {
 }
 
 # ARRAY
-# Two rows of eight columns, flush with the south and east core edges. Columns pair up with their
-# pins facing a shared channel: the west column of a pair is mirrored. Pairs abut on their pinless
+# Two rows of eight columns, flush with the south and east core edges, so that no sliver of rows is
+# left beside the array and the west strip takes what remains. Columns pair up with their
+# pins facing a common channel: the west column of a pair is mirrored. Pairs abut on their pinless
 # edges. Bank c is in the north row of column c, bank c + 8 in the south row.
 set width 16.72
 set height 21.6

@@ -1,4 +1,3 @@
-"""Draws flow/placement_map.tcl's table as a PNG, one colour a unit. Run with klayout -zz."""
 import klayout.db as db
 import klayout.lay as lay
 
@@ -14,7 +13,8 @@ layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("vgu")
 layers = {}
-with open(table) as rows:  # noqa: F821 (set by -rd)
+# table and image come from klayout -zz -rd.
+with open(table) as rows:  # noqa: F821
     for line in rows:
         unit, *box = line.split("\t")
         box = db.Box(*map(int, box))

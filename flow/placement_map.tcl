@@ -1,5 +1,3 @@
-# Writes each placed instance's unit and box, for flow/placement_map.py. With VGU_MAP_BY set to
-# lane, a lane's issue window, reorder buffer and write queue share one colour.
 read_db $::env(VGU_MAP_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -16,6 +14,7 @@ foreach inst [$block getInsts] {
   } else {
     set unit top
   }
+  # With VGU_MAP_BY at lane, a lane's issue window, reorder buffer and write queue share one unit.
   if {[info exists ::env(VGU_MAP_BY)] && $::env(VGU_MAP_BY) eq "lane" && [regexp {^g_(?:lane|write)\\\[(\d)\\\]} $name -> lane]} {
     set unit lane$lane
   }

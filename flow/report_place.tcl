@@ -1,4 +1,5 @@
-# Placed timing at the slow corner in the functional mode, with the grant loop on its own.
+# DESIGN
+# Slow corner only, func mode. VGU_REPORT_DB names another database than the placed one.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 foreach lib $::env(SLOW_LIB_FILES) {

@@ -31,7 +31,7 @@ package vgu_model_pkg;
     return (count / elements) * slice + rest;
   endfunction
 
-  // Destination element of step `step` of a lane, and the source element at a row of a lane.
+  // Destination element of a lane's index number `step`, which is also the source element of its row `step`.
   function automatic int lane_element(int lane, int step, int elements);
     int slice = elements / LANES;
     return (step / slice) * elements + lane * slice + step % slice;

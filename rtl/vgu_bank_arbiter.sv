@@ -81,7 +81,7 @@ module vgu_bank_arbiter #(
       winner_word |= request_word[lane] & {7{winner[lane]}};
   end
 
-  // winner is empty during a row write, so the two addresses simply merge
+  // The winner is empty during a row write, so the two addresses merge by an OR.
   assign sram_address      = winner_word | (bank_write_word & {7{row_write}});
   assign sram_chip_enable  = row_write || |winner;
   assign sram_write_enable = row_write;

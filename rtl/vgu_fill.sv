@@ -28,11 +28,18 @@ module vgu_fill (
   // ROTATOR
   // Lane l lands in bank (fill_word + l) mod 8 of the half.
   always_comb begin
-    for (int bank = 0; bank < 8; bank++) begin
-      rotate_by_one[bank]  = fill_word[0] ? head_data[(bank + 7) % 8]     : head_data[bank];
-      rotate_by_two[bank]  = fill_word[1] ? rotate_by_one[(bank + 6) % 8] : rotate_by_one[bank];
+    for (int bank = 0; bank < 8; bank++)
+      rotate_by_one[bank] = fill_word[0] ? head_data[(bank + 7) % 8] : head_data[bank];
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < 8; bank++)
+      rotate_by_two[bank] = fill_word[1] ? rotate_by_one[(bank + 6) % 8] : rotate_by_one[bank];
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < 8; bank++)
       rotate_by_four[bank] = fill_word[2] ? rotate_by_two[(bank + 4) % 8] : rotate_by_two[bank];
-    end
   end
 
   // ROW REGISTER

@@ -81,11 +81,13 @@ module vgu_lane_issue #(
   // share(l) = (C / E) x S + min(S, max(0, (C mod E) - l x S)), with E = 8 x S
   function automatic logic [8:0] lane_share(input logic [11:0] count, input logic [1:0] sew);
     logic [8:0] slice;
-    logic [2:0] last_lane;
+    logic [2:0] last_lane;     // lane that holds the end of the partial register
+    logic [7:0] full_lanes;    // lanes below it
     logic [8:0] part;
-    slice     = 9'd32 >> sew;
-    last_lane = 3'(count >> (3'd5 - {1'b0, sew}));
-    if (last_lane > 3'(LANE))
+    slice      = 9'd32 >> sew;
+    last_lane  = 3'(count >> (3'd5 - {1'b0, sew}));
+    full_lanes = (8'd1 << last_lane) - 8'd1;
+    if (full_lanes[LANE])
       part = slice;
     else if (last_lane == 3'(LANE))
       part = count[8:0] & (slice - 9'd1);
@@ -206,9 +208,15 @@ module vgu_lane_issue #(
   (* keep *) logic [6:0]       lost_word;
 
   // POINTERS
-  logic [2:0] issue_gather;
-  logic [2:0] oldest_gather;
-  logic [2:0] result_gather;
+  logic [DEPTH-1:0]      pending_kept;     // pending after this edge if the request loses
+  logic [DEPTH-1:0]      pending_won;
+  logic [DEPTH-1:0]      oldest_kept;
+  logic [DEPTH-1:0]      oldest_won;
+  logic [DEPTH-1:0][2:0] view_gather;
+  (* keep *) logic [2:0] issue_kept;     // kept for the grant select, as above
+  (* keep *) logic [2:0] issue_won;
+  logic [2:0]            oldest_gather;
+  logic [2:0]            result_gather;
 
   // INDEX REGISTER
   // lane_index_ready promises that whatever the index register holds after
@@ -416,6 +424,7 @@ module vgu_lane_issue #(
     assign entry_request_bank[slot] = bank_onehot(entry_upper[slot], entry_bank[slot]);
     assign view_bank[slot]          = allocate[slot] ? new_bank : entry_request_bank[slot];
     assign view_word[slot]          = allocate[slot] ? decode_word : entry_word[slot];
+    assign view_gather[slot]        = allocate[slot] ? gather_pointer : entry_gather[slot];
   end
 
   // Eligibility only grows while an entry is pending, because its gather
@@ -511,13 +520,27 @@ module vgu_lane_issue #(
   end
 
   // LANE POINTERS
+  // issue_pointer follows the window as it stands after this edge, so a half
+  // can be released one cycle after its last grant. Like the request, it is
+  // prepared for both outcomes and the grant selects.
+  assign pending_kept = entry_pending | (allocate & {DEPTH{!decode_out_of_range}});
+  assign pending_won  = pending_kept & ~request_entry;
+  assign oldest_kept  = first_from(pending_kept, oldest_slot);
+  assign oldest_won   = first_from(pending_won, oldest_slot);
+
   always_comb begin
-    issue_gather  = '0;
+    issue_kept    = '0;
+    issue_won     = '0;
     oldest_gather = '0;
     for (int slot = 0; slot < DEPTH; slot++) begin
-      issue_gather  |= entry_gather[slot] & {3{oldest_pending[slot]}};
+      issue_kept    |= view_gather[slot] & {3{oldest_kept[slot]}};
+      issue_won     |= view_gather[slot] & {3{oldest_won[slot]}};
       oldest_gather |= entry_gather[slot] & {3{oldest_slot[slot]}};
     end
+    if (!(|pending_kept))
+      issue_kept = gather_pointer_next;
+    if (!(|pending_won))
+      issue_won = gather_pointer_next;
   end
 
   always_ff @(posedge clock) begin
@@ -530,7 +553,7 @@ module vgu_lane_issue #(
       issue_pointer  <= 3'd0;
       retire_pointer <= 3'd0;
     end else begin
-      issue_pointer <= |entry_pending ? issue_gather : gather_pointer;
+      issue_pointer <= lane_grant ? issue_won : issue_kept;
       if (result_valid)
         retire_pointer <= result_gather;
       else if (slots_used != 4'd0)

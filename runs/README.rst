@@ -1,7 +1,7 @@
 Runs
 ====
 
-These are the flow runs that decided something, each with a record in its folder and a picture of the placement (``placed.png``, one colour a unit, drawn by ``flow/placement_map.tcl`` and ``flow/placement_map.py``).
+These are the flow runs that decided something, each with a record in its folder and, where it got that far, a picture of the placement (``placed.png``, one colour a unit, from ``make placement-map``).
 All were built by ``make place`` at full size, with scan flops swapped and stitched, clock gates, OCV derates and uncertainty in.
 
 Timing is read by ``flow/report_place.tcl`` on the detailed placement: slow corner, func mode, ideal clocks, placement parasitics.
@@ -56,3 +56,50 @@ Area counts standard cells and taps, and utilization adds the SRAMs, over the co
      - 5,776
      - 41.7 %
      - 0.1 %
+   * - r04
+     - outline from the calibrated placed area
+     - detailed placement
+     - +15.4
+     - 0
+     - +12.4
+     - 146.1
+     - 0.0985
+     - 5,779
+     - 43.2 %
+     - 0.1 %
+   * - r05
+     - region guide over the west strip
+     - legalization failed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r06
+     - latest RTL, flow unchanged
+     - detailed placement
+     - +78.5
+     - 0
+     - +12.2
+     - 142.2
+     - 0.0987
+     - 5,700
+     - 42.9 %
+     - 0.1 %
+   * - r07
+     - issue pointer on the grant, flow unchanged
+     - detailed placement
+     - +16.7
+     - 0
+     - +12.3
+     - 146.0
+     - 0.0994
+     - 5,812
+     - 43.3 %
+     - 0.3 %
+
+r02 ran on the first RTL drop, r01 and r03 on the revised lane issue window, r04 and r05 also on the revised command decoder and pass sequencer, r06 also on the revised write queue and pass sequencer, and r07 also on the issue pointer that the grant selects.
+The database in ``build/vgu/results`` is r07.

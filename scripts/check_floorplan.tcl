@@ -1,6 +1,5 @@
-# Checks a placed VGU database against the floorplan: utilization, SRAM array, pins, keep-outs, scan
-# chains and the routing layers. Prints each figure and exits with an error on any miss.
-#   VGU_CHECK_DB   database to check (default: the flow's 3_place.odb)
+# DATABASE
+# VGU_CHECK_DB names another database than the flow's placed one.
 if {[info exists ::env(VGU_CHECK_DB)] && $::env(VGU_CHECK_DB) ne ""} {
   set database $::env(VGU_CHECK_DB)
 } else {

@@ -116,10 +116,13 @@ module vgu_tb;
   longint       first_open_edge = -1;
   bit           probe_latency = 1'b0;
   bit           probe_index_ready = 1'b0;
+  int           fairness_limit = 0;      // largest spread of per-lane results allowed, 0 for no check
+  longint       fairness_base[8] = '{default: 0};
+  longint       fairness_spread = 0;
   bit           last_judged = 1'b0;
-  logic [7:0]   last_result_valid;
-  logic [7:0]   last_result_ready;
-  logic [511:0] last_result_data;
+  logic [7:0]   last_result_valid = '0;
+  logic [7:0]   last_result_ready = '0;
+  logic [511:0] last_result_data = '0;
   longint       overflow_deadline[$];
   int           overflow_need[$];
 
@@ -129,9 +132,9 @@ module vgu_tb;
   longint indices_total = 0;
   longint packets_total = 0;
   longint reports_total = 0;
-  longint lane_writes[8];
-  longint lane_writes_base[8];         // at the last reset
-  longint lane_results[8];
+  longint lane_writes[8] = '{default: 0};
+  longint lane_writes_base[8] = '{default: 0};   // at the last reset
+  longint lane_results[8] = '{default: 0};
   longint last_progress = 0;
   longint first_write_edge = -1;
   longint last_result_edge = -1;
@@ -139,10 +142,10 @@ module vgu_tb;
 
   // throughput section: per-edge writes plus results over eight gathers in the middle of the sustained run
   int     section_state = 0;           // 0 off, 1 armed, 2 recording, 3 done
-  longint section_threshold;
-  longint section_base_writes;
-  longint section_length;
-  longint section_start;
+  longint section_threshold = 0;
+  longint section_base_writes = 0;
+  longint section_length = 0;
+  longint section_start = 0;
   int     section_elements[$];
   int     section_writes[$];
 
@@ -231,6 +234,19 @@ module vgu_tb;
         if (first_write_edge < 0) first_write_edge = cycle;
         last_progress = cycle;
       end
+    if (fairness_limit > 0) begin
+      longint most = 0;
+      longint least = 1 << 30;
+      for (int lane = 0; lane < 8; lane++) begin
+        if (lane_results[lane] - fairness_base[lane] > most) most = lane_results[lane] - fairness_base[lane];
+        if (lane_results[lane] - fairness_base[lane] < least) least = lane_results[lane] - fairness_base[lane];
+      end
+      if (most - least > fairness_spread) fairness_spread = most - least;
+      if (most - least > fairness_limit)
+        fail($sformatf("lanes contending for one bank are not served round-robin: one lane has %0d more results than another",
+                       most - least));
+    end
+
     if (|write_taken) begin
       longint fewest = lane_writes[0] - lane_writes_base[0];
       results_at_last_write = results_total;
@@ -456,6 +472,7 @@ module vgu_tb;
     real peak;
     real sustained;
 
+    // 256-element gather, first write to last result
     stim.set_rates(100, 100, 100, 100);
     first_write_edge = -1;
     stim.plan_config(0, 0);
@@ -463,6 +480,8 @@ module vgu_tb;
     drain("gather256");
     gather256 = last_result_edge - first_write_edge;
 
+    // The peak is the best 64-cycle average inside the section, and the sustained rate is the
+    // average over the whole section, gather changes included.
     section_state = 1;
     section_base_writes = lane_writes[0];
     section_threshold = 4 * 128;
@@ -529,6 +548,21 @@ module vgu_tb;
       stim.plan_gather(size_of(round, 3 - round) / 2, PATTERN_PAIRS);
     end
     drain("collisions with stalls");
+
+    // Every index of every lane on one bank, so the bank grants one lane a cycle. Consecutive
+    // gathers alternate between the halves while the older one is still read.
+    stim.set_rates(100, 100, 100, 100);
+    stim.plan_config(0, 0);
+    for (int round = 0; round < 16; round++) begin
+      stim.hot_bank = (round / 2) % 8;
+      stim.plan_gather(256, PATTERN_HOT_BANK);
+    end
+    fairness_base = lane_results;
+    fairness_spread = 0;
+    fairness_limit = 6;
+    drain("one hot bank per gather");
+    fairness_limit = 0;
+    $display("one hot bank per gather: per-lane results differed by at most %0d", fairness_spread);
   endtask
 
   task automatic test_backpressure();
@@ -570,6 +604,14 @@ module vgu_tb;
     stim.plan_config(0, 0);
     repeat (6) stim.plan_gather(256, PATTERN_RANDOM);
     drain("lane 0 skew with random ready");
+
+    // Four results a lane per gather, so a held result is often the last of its gather while the
+    // next gather's indices wait behind it.
+    stim.set_rates(100, 100, 100, 100);
+    for (int lane = 0; lane < 8; lane++) stim.ready_percent[lane] = stim.pick(10, 40);
+    stim.plan_config(3, 0);
+    repeat (40) stim.plan_gather(32, PATTERN_RANDOM);
+    drain("short gathers with slow result ports");
   endtask
 
   task automatic test_stalls();
@@ -620,7 +662,7 @@ module vgu_tb;
     stim.plan_gather(1024, PATTERN_OUT);
     stim.plan_gather(1024, PATTERN_IDENTITY);
     stim.write_every = 4;
-    wait_writes("slow source of gather A", 128 + 32 + 128);
+    wait_writes("slow source of gather A", 128 + 32 + 128 + 128);
     stim.write_every = 1;
     drain("gathers after an all out-of-range gather");
 
@@ -738,6 +780,30 @@ module vgu_tb;
     repeat (4) stim.plan_gather(256, PATTERN_RANDOM);
     drain("slow sequencer");
     stim.seq_percent = 100;
+
+    // rejections whose report meets a completion
+    for (int round = 0; round < 48; round++) begin
+      stim.random_rates(50);
+      stim.seq_percent = 100;
+      stim.plan_config(stim.pick(0, 3), stim.pick(0, 1));
+      stim.plan_gather(stim.pick(1, 12), PATTERN_RANDOM);
+      if (stim.chance(50)) stim.plan_unknown(stim.pick(3, 15));
+      else stim.plan_gather(stim.chance(50) ? 0 : 4000, PATTERN_RANDOM);
+      if (stim.chance(30)) stim.plan_gather(stim.pick(1, 32), PATTERN_IDENTITY);
+    end
+    drain("rejections beside completions");
+
+    // A rejection decoded as a completion falls due must wait behind it, so sweep the delay between them.
+    stim.set_rates(100, 100, 100, 100);
+    for (int delay = 0; delay < 40; delay++) begin
+      stim.plan_config(3, 0);
+      stim.plan_gather(1, PATTERN_IDENTITY);
+      while (stim.seq_queue.size() > 0) settle();
+      stim.seq_hold_until = cycle + delay;
+      if (delay % 2 == 0) stim.plan_unknown(stim.pick(3, 15));
+      else stim.plan_gather(0, PATTERN_IDENTITY);
+      drain("rejection against a completion");
+    end
     latency_probe(1, 0);
   endtask
 
@@ -852,7 +918,7 @@ module vgu_tb;
   endtask
 
   task automatic test_random();
-    for (int phase = 0; phase < 20; phase++) begin
+    for (int phase = 0; phase < 50; phase++) begin
       stim.set_rates(100, 100, 100, 100);
       if (stim.chance(70)) stim.random_rates(stim.pick(10, 90));
       if (stim.chance(20)) stim.write_every = stim.pick(2, 4);

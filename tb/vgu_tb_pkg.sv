@@ -11,6 +11,7 @@ package vgu_tb_pkg;
     PATTERN_PAIRS,                     // lanes 2m and 2m+1 on the same word
     PATTERN_SAME,                      // all lanes on the same word
     PATTERN_EDGES,                     // 0, N-1, N, 65535 and neighbours
+    PATTERN_HOT_BANK,                  // every index on bank hot_bank of its half
     PATTERN_COUNT
   } pattern_e;
 
@@ -43,6 +44,7 @@ package vgu_tb_pkg;
 
     int plan_sew_code;
     int plan_regs_code;
+    int hot_bank;
     int next_tag;
     bit defer_indices;
 
@@ -157,6 +159,12 @@ package vgu_tb_pkg;
           int bank = step % 8;
           int source = (lane + step) % 8;
           int row = ((bank - source + 8) % 8 + 8 * ((step / 8) % (half_rows >= 8 ? half_rows / 8 : 1))) % half_rows;
+          return 16'((row / slice) * elements + source * slice + row % slice);
+        end
+        PATTERN_HOT_BANK: begin
+          int half_rows = rows < 4 * slice ? rows : 4 * slice;
+          int source = step % 8;
+          int row = ((hot_bank - source + 8) % 8 + 8 * ((step / 8) % (half_rows >= 8 ? half_rows / 8 : 1))) % half_rows;
           return 16'((row / slice) * elements + source * slice + row % slice);
         end
         PATTERN_PAIRS:    return 16'(lane_element(lane & ~1, step, elements));

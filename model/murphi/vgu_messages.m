@@ -322,7 +322,7 @@ end;
 
 function progress_possible(): boolean;
 begin
-  return can_plan() | can_send_config() | can_send_gather()
+  return can_plan() | can_send_config() | can_send_gather() | reject_waiting
        | exists l: lane_t do can_write(l) | can_send_index(l) | lane[l].result_valid endexists;
 end;
 
@@ -649,7 +649,25 @@ end;
 
 -- RESET
 startstate
+var
+  c: config_t;
+  k: element_t;
 begin
+  -- layout: every source slot is read back from the row and lane that wrote it
+  for s: slice_t do
+    for r: regs_t do
+      c.slice := s;
+      c.regs := r;
+      for l: lane_t do
+        for j := 0 to s * r - 1 do
+          k := source_element(c, l, j);
+          assert k < elements(c) & element_row(c, k) = j & element_lane(c, k) = l
+            "source layout does not invert";
+        endfor;
+      endfor;
+    endfor;
+  endfor;
+
   undefine plan;
   for g: gather_t do
     plan[g].planned := false;
