@@ -31,7 +31,7 @@ ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # A project script in the flow's environment: $(call run,SCRIPT,LOG)
 run = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: all synth floorplan global-place place ci-place check-floorplan report-place placement-map run-tcl outline clean FORCE
+.PHONY: ci move-macro all synth floorplan global-place place ci-place check-floorplan report-place placement-map run-tcl outline clean FORCE
 all: place
 
 synth:        $(STAMPS)/synth.done
@@ -79,6 +79,10 @@ $(STAMPS)/place.done: $(STAMPS)/global_place.done $(STAMPS)/place.key
 	cp $(STAMPS)/place.key $@
 
 # CHECKS
+# The landing checks, as the README's test command
+ci:
+	NUM_CORES=$(NUM_CORES) scripts/ci.sh
+
 # ci-place stops after global placement and fails on an unconstrained endpoint, a constraint that
 # matches nothing, an illegal or overlapping macro, or an unconnected supply pin.
 ci-place: $(STAMPS)/global_place.done
@@ -89,6 +93,10 @@ ci-place: $(STAMPS)/global_place.done
 # These read whatever placed database is there, or the one named by VGU_CHECK_DB and VGU_REPORT_DB.
 check-floorplan:
 	$(call run,scripts/check_floorplan.tcl,3_9_check_floorplan)
+
+# A copy of a database with one SRAM moved by 1 um, the bad input that the check must reject
+move-macro:
+	$(call run,scripts/move_macro.tcl,3_9_move_macro)
 
 report-place:
 	$(call run,flow/report_place.tcl,3_9_report_place)

@@ -24,7 +24,7 @@ Parameters
      - 8
      - lanes, fixed
    * - ``REORDER_DEPTH``
-     - 4 (4 to 8 allowed)
+     - 6 (4 to 8 allowed)
      - indices that one lane can hold between decode and its result register
 
 Ports

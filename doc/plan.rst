@@ -165,8 +165,29 @@ A reorder slot is committed when its index is transferred and is free again when
 ``lane_index_ready`` is a register, so it can only count frees that happen at the next edge.
 Four slots are therefore the least that let a lane accept an index in every cycle, and a depth of 2 gives two grants every three cycles (83 cycles for the 256-element gather).
 The customer accepts depths from 2 to 8.
-We use ``REORDER_DEPTH = 4`` unless the first synthesis count shows that a larger depth comes nearer the planned size.
 The sustained rate under bank collisions rises with the depth, because a lane whose oldest request lost can present a younger one.
+
+The depth is set by the first synthesis count, to come nearest the planned 50,000 cells.
+The flow's synthesis (all cells of the netlist, the 16 macros included) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``REORDER_DEPTH``
+     - cells
+     - cell area (um2, macros included)
+   * - 4
+     - 40,345
+     - 10,780
+   * - 6
+     - 47,249
+     - 11,844
+   * - 8
+     - 54,500
+     - 12,874
+
+We use ``REORDER_DEPTH = 6``.
+Clock tree buffers and SRAM hold repair will add a few thousand cells after placement, so the block ends somewhat above the plan rather than below it.
 
 The 256-element gather
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -219,9 +240,10 @@ The first synthesis count replaces the planned area, and the figures in use are 
 Macro array
 ~~~~~~~~~~~
 
-* The 16 SRAMs form a 2 x 8 array flush with the south core edge, east of a west strip of about 35 um.
+* The 16 SRAMs form a 2 x 8 array flush with the south and east core edges. The rest of the width, about 39 um, is the west strip.
 * Column ``c`` holds bank ``c`` (half 0) in the north row and bank ``c + 8`` (half 1) below it.
-* Columns pair up with their pins facing a shared channel of about 12 um (the west column mirrored, the east column unmirrored). The four 2 x 2 blocks abut on their pinless edges, so the array is 8 x 16.72 + 4 x 12 = 181.8 um wide and 43.2 um high, and about 8 um is left at the east edge.
+* Columns pair up with their pins facing a shared channel of about 12 um (the west column mirrored, the east column unmirrored). The four 2 x 2 blocks abut on their pinless edges, so the array is 8 x 16.72 + 4 x 12 = 181.8 um wide and 43.2 um high.
+* The array is not set 8 um in from the east edge, as a first sketch had it, because rows under 14 um beside a macro get no well taps.
 * The channels hold the address and write registers, hold buffers and the arbiters' outputs.
 * The crossbar and rotator wires cross the array on M5 to M7. The SRAMs block M1 to M4 only.
 
@@ -300,6 +322,7 @@ Power
 -----
 
 The grid has M1 and M2 rails, M5 and M6 straps, and block supply pins on M8 and M9, which the core's grid feeds from above.
+M6 and M8 both run horizontally in ASAP7, so sparse M7 straps (0.544 um wide at a 21.6 um pitch) join them.
 The SRAMs' supply pins on M4 join the M5 straps.
 Static IR drop must stay within 3% of the supply on each rail, analysed with 3 mW in each SRAM.
 SLVT cells must stay at or below 25% of the cells.

@@ -61,6 +61,16 @@ export VGU_SCAN_CHAINS          = 16
 # CLOCK TREE AND REPAIR
 export HOLD_SLACK_MARGIN  = 20
 export SETUP_SLACK_MARGIN = 0
+export PRE_CTS_TCL        = $(VGU_ROOT)/flow/clock_trunk.tcl
+export POST_CTS_TCL       = $(VGU_ROOT)/flow/clock_repair.tcl
+export VGU_FLOW_SDC       = $(VGU_ROOT)/constraints/vgu_flow.sdc
+export VGU_TRUNK_STAGES   = 4
+export VGU_TRUNK_BUFFER   = BUFx12f_ASAP7_75t_L
+# Timing is repaired in POST_CTS_TCL, once the SDC has been read against the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+  -balance_levels -repair_clock_nets -root_buf BUFx12f_ASAP7_75t_L -tree_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # CHECKS
 export VGU_CHECK_UTIL_LOW  = 40

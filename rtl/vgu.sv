@@ -1,6 +1,6 @@
 // Register-gather unit for the eight lanes of a vector core.
 module vgu #(
-  parameter int REORDER_DEPTH = 4
+  parameter int REORDER_DEPTH = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -100,6 +100,17 @@ Area counts standard cells and taps, and utilization adds the SRAMs, over the co
      - 5,812
      - 43.3 %
      - 0.3 %
+   * - r08
+     - reorder depth 6, rotator fix
+     - detailed placement
+     - +25.0
+     - 0
+     - +12.3
+     - 145.4
+     - 0.0998
+     - 7,021
+     - 43.1 %
+     - 0.2 %
 
-r02 ran on the first RTL drop, r01 and r03 on the revised lane issue window, r04 and r05 also on the revised command decoder and pass sequencer, r06 also on the revised write queue and pass sequencer, and r07 also on the issue pointer that the grant selects.
-The database in ``build/vgu/results`` is r07.
+r02 ran on the first RTL drop, r01 and r03 on the revised lane issue window, r04 and r05 also on the revised command decoder and pass sequencer, r06 also on the revised write queue and pass sequencer, r07 also on the issue pointer that the grant selects, and r08 on the RTL of the trial netlist with a reorder depth of 6.
+The database in ``build/vgu/results`` is r08.

@@ -7,6 +7,12 @@ const
   WORDS: 2;                      -- words a bank, so rows a half
   DEPTH: 2;                      -- REORDER_DEPTH: issue window and reorder slots
   GATHERS: 3;
+  ROWS_0: 2;                     -- R of each gather; S = 1, so a row is one register
+  COUNT_0: 2;                    -- C of each gather
+  ROWS_1: 1;
+  COUNT_1: 1;
+  ROWS_2: 1;
+  COUNT_2: 2;
   OUT_OF_RANGE: 4;               -- stands for every index at or above N
   NO_INDEX: 5;
   IN_FLIGHT: 4;                  -- port, slots and result register of a lane
@@ -100,22 +106,21 @@ var
   oldest: pointer_t;
 
 -- PROGRAM
--- S = 1, so E = 2, a row is one register and the source of a gather is R rows.
 function source_rows(g: gather_t): mark_t;
 begin
   switch g
-    case 0: return 2;
-    case 1: return 1;
-    else return 1;
+    case 0: return ROWS_0;
+    case 1: return ROWS_1;
+    else return ROWS_2;
   endswitch;
 end;
 
 function index_count(g: gather_t): 0..4;
 begin
   switch g
-    case 0: return 4;
-    case 1: return 2;
-    else return 1;
+    case 0: return COUNT_0;
+    case 1: return COUNT_1;
+    else return COUNT_2;
   endswitch;
 end;
 
