@@ -114,7 +114,7 @@ Fill (``vgu_pass_sequencer``, ``vgu_write_queue``, ``vgu_fill``)
   From that register, ``bank_write[16]``, ``bank_write_word[7]`` and ``bank_write_data[8][64]`` (by bank within the half) go to the arbiters, and ``row_written`` to the sequencer, which raises the half's watermark at the edge at which the SRAMs write the row.
 
 Requests and grants (lanes, arbiters, crossbar)
-  Each lane presents ``request_valid[l]``, ``request_bank[l][16]`` (one-hot) and ``request_word[l][7]`` from registers.
+  Each lane presents ``request_bank[l][16]`` (one-hot, all zero without a request) and ``request_word[l][7]`` from registers.
   Arbiter ``b`` grants one lane (``grant[b][8]``, combinational) by round-robin, or none while ``bank_write[b]`` is high.
   The grant drives the SRAM's chip enable and address in the same cycle, and the lane's ``lane_grant[l]`` (the OR over the banks) returns to its window in the same cycle.
   This is the grant loop. It is one cycle by design.

@@ -77,6 +77,7 @@ module vgu #(
 
   // banks
   logic [BANKS-1:0][LANES-1:0] grant;
+  logic [LANES-1:0][BANKS-1:0] bank_grant;     // grants by lane
   logic [BANKS-1:0][63:0]      bank_read_data;
 
   // CLOCK AND RESET
@@ -189,7 +190,6 @@ module vgu #(
       .half_owned       (half_owned),
       .half_owner       (half_owner),
       .half_watermark   (half_watermark),
-      .request_valid    (),
       .request_bank     (request_bank[lane]),
       .request_word     (request_word[lane]),
       .lane_grant       (lane_grant[lane]),
@@ -203,11 +203,11 @@ module vgu #(
       .retire_pointer   (retire_pointer[lane])
     );
 
-    always_comb begin
-      lane_grant[lane] = 1'b0;
-      for (int bank = 0; bank < BANKS; bank++)
-        lane_grant[lane] |= grant[bank][lane];
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_grant
+      assign bank_grant[lane][bank] = grant[bank][lane];
     end
+
+    assign lane_grant[lane] = |bank_grant[lane];
 
     vgu_reorder #(
       .REORDER_DEPTH (REORDER_DEPTH)

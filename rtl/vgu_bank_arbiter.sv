@@ -39,23 +39,21 @@ module vgu_bank_arbiter #(
   // A row write owns the bank for the cycle, so no lane takes part.
   assign row_write = bank_write[BANK];
 
-  always_comb begin
-    for (int lane = 0; lane < 8; lane++)
-      request[lane] = request_bank[lane][BANK] && !row_write;
+  for (genvar lane = 0; lane < 8; lane++) begin : g_request
+    assign request[lane] = request_bank[lane][BANK] && !row_write;
   end
 
   // ROUND ROBIN
   // The order comes from the registered mask alone, so a request only has to
   // pass one AND-OR against the requests ahead of it.
-  always_comb begin
-    for (int lane = 0; lane < 8; lane++) begin
-      for (int other = 0; other < 8; other++) begin
-        if (other < lane)
-          ahead[lane][other] = priority_mask[other] || !priority_mask[lane];
-        else if (other > lane)
-          ahead[lane][other] = priority_mask[other] && !priority_mask[lane];
-        else
-          ahead[lane][other] = 1'b0;
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    for (genvar other = 0; other < 8; other++) begin : g_other
+      if (other < lane) begin : g_before
+        assign ahead[lane][other] = priority_mask[other] || !priority_mask[lane];
+      end else if (other > lane) begin : g_after
+        assign ahead[lane][other] = priority_mask[other] && !priority_mask[lane];
+      end else begin : g_self
+        assign ahead[lane][other] = 1'b0;
       end
     end
   end

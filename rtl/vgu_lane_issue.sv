@@ -25,7 +25,6 @@ module vgu_lane_issue #(
   input  logic [1:0][7:0]          half_watermark,
 
   // BANK REQUEST
-  output logic                     request_valid,
   output logic [15:0]              request_bank,   // all zero without a request
   output logic [6:0]               request_word,
   input  logic                     lane_grant,
@@ -174,12 +173,14 @@ module vgu_lane_issue #(
   logic [DEPTH-1:0]       entry_eligible;
   logic [DEPTH-1:0]       entry_upper;      // requests go to half 1
   logic [DEPTH-1:0][1:0]  entry_owner;
+  logic [DEPTH-1:0]       entry_lower;      // the entry's gather owns half 0
   logic [DEPTH-1:0]       eligible_next;
   logic [DEPTH-1:0][15:0] entry_request_bank;
   logic [DEPTH-1:0][15:0] view_bank;        // with the decoded index at the tail
   logic [DEPTH-1:0][6:0]  view_word;
 
   // NEXT REQUEST
+  logic             request_valid;
   logic [DEPTH-1:0] request_entry;
   logic [DEPTH-1:0] ready_entries;
   logic [DEPTH-1:0] others;
@@ -421,6 +422,7 @@ module vgu_lane_issue #(
                                                       : entry_owner[slot][1]
                                                         && {1'b0, entry_word[slot]} < watermark_copy[1];
 
+    assign entry_lower[slot]        = entry_owner[slot][0];
     assign entry_request_bank[slot] = bank_onehot(entry_upper[slot], entry_bank[slot]);
     assign view_bank[slot]          = allocate[slot] ? new_bank : entry_request_bank[slot];
     assign view_word[slot]          = allocate[slot] ? decode_word : entry_word[slot];
@@ -436,7 +438,7 @@ module vgu_lane_issue #(
         entry_upper[slot]    <= !decode_owner[0];
       end else begin
         entry_eligible[slot] <= eligible_next[slot];
-        entry_upper[slot]    <= !entry_owner[slot][0];
+        entry_upper[slot]    <= !entry_lower[slot];
       end
     end
   end

@@ -5,8 +5,8 @@ module vgu_read_crossbar (
   output logic [7:0][63:0]  read_data
 );
 
-  always_comb begin
-    for (int lane = 0; lane < 8; lane++) begin
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    always_comb begin
       read_data[lane] = '0;
       for (int bank = 0; bank < 16; bank++)
         read_data[lane] |= bank_data[bank] & {64{read_select[lane][bank]}};

@@ -262,7 +262,7 @@ def main():
     traced, scan_flops, off_chain = trace_chains(cells, aliases, chains)
     lengths = [length for length, _ in traced]
     print(f"Scan shift of {os.path.relpath(source, ROOT)}")
-    print(f"{len(cells)} cells, {scan_flops} scan flops, {chains} chains of {min(lengths)} to {max(lengths)}")
+    print(f"{len(cells)} instances, {scan_flops} scan flops, {chains} chains of {min(lengths)} to {max(lengths)}")
 
     # Simulation
     patterns = [chain_pattern(chain) for chain in range(chains)]

@@ -13,6 +13,7 @@ const
   COUNT_1: 1;
   ROWS_2: 1;
   COUNT_2: 2;
+  FIRST_LANE: 0;                 -- lane each arbiter serves first after reset
   OUT_OF_RANGE: 4;               -- stands for every index at or above N
   NO_INDEX: 5;
   IN_FLIGHT: 4;                  -- port, slots and result register of a lane
@@ -21,6 +22,7 @@ const
   FULL_WINDOW_OLDEST: true;      -- a full window presents only its oldest undeparted entry
   GRANT_SEEN_LATE: false;        -- the lane sees its grant one cycle late
   OLDEST_COMPLETE_ANY: false;    -- result register takes the oldest of the complete slots
+  LOAD_ON_READY_ONLY: false;     -- result register loads only while lane_result_ready is high
 
 -- TYPES
 type
@@ -51,6 +53,7 @@ type
     element: element_t;
     departed: boolean;           -- granted, or out of range
     complete: boolean;           -- data in the slot
+    granted: boolean;            -- check only, set by every grant
     data: data_t;
     age: age_t;                  -- indices of the lane ahead of it not yet returned
   end;
@@ -327,7 +330,7 @@ begin
   undefine memory;
   undefine read_data;
   for b: bank_t do
-    last_grant[b] := LANES - 1;
+    last_grant[b] := (FIRST_LANE + LANES - 1) % LANES;
   endfor;
   fill_gather := 0;
   fill_row := 0;
@@ -448,7 +451,7 @@ ruleset send0: choice_t; send1: choice_t; ready0: boolean; ready1: boolean; row:
         endfor;
       endif;
 
-      if !lane[l].result_valid then
+      if !lane[l].result_valid & (!LOAD_ON_READY_ONLY | ready[l]) then
         moved := false;
         for p: slot_t do
           s := position_slot(l, p);
@@ -473,7 +476,7 @@ ruleset send0: choice_t; send1: choice_t; ready0: boolean; ready1: boolean; row:
     for l: lane_t do
       if lane[l].select_valid then
         alias e: lane[l].slot[lane[l].select_slot] do
-          assert e.valid & e.departed & !e.complete "reorder slot overwritten before its result left";
+          assert e.valid & e.granted & !e.complete "reorder slot overwritten before its result left";
           if isundefined(read_data[lane[l].select_bank].gather) then
             error "read returned a word not written for its gather";
           endif;
@@ -499,7 +502,8 @@ ruleset send0: choice_t; send1: choice_t; ready0: boolean; ready1: boolean; row:
       undefine lane[l].select_slot;
       if granted[l] then
         alias e: lane[l].slot[granted_slot[l]] do
-          assert e.valid & !e.departed "entry granted twice";
+          assert e.valid & !e.granted "entry granted twice";
+          e.granted := true;
           if !GRANT_SEEN_LATE then
             e.departed := true;
           endif;
@@ -531,6 +535,7 @@ ruleset send0: choice_t; send1: choice_t; ready0: boolean; ready1: boolean; row:
             e.departed := false;
             e.complete := false;
           endif;
+          e.granted := false;
         endalias;
         lane[l].count := lane[l].count + 1;
         lane[l].port_valid := false;
