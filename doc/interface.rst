@@ -151,7 +151,7 @@ Every handshake is valid/ready.
 A transfer happens at a rising edge of ``clk`` where both are high.
 A sender must keep valid and data stable until the transfer.
 Every input except ``lane_result_ready`` goes straight into a register, and every output comes straight from one.
-``lane_result_ready`` also enables the load of the lane's result register, so a lane that holds it high takes one result in every cycle.
+The result register of a lane loads the lane's next result whenever it is empty or its result is taken in that cycle, so ``lane_result_ready`` also enables that load, and a lane that holds it high takes one result in every cycle.
 
 In functional mode ``scan_mode`` and ``scan_en`` are low.
 ``scan_out`` has no functional meaning.
@@ -308,7 +308,7 @@ Timing
 
 These figures hold with ``REORDER_DEPTH`` at 4 or more.
 
-* Latency: an index transferred at edge ``t`` whose element is already written, and which meets no other request on its bank, gives a result that is presented from edge ``t + 4`` and can be transferred at edge ``t + 5`` at the earliest. Its latency is never below this.
+* Latency: an index transferred at edge ``t`` whose element is already written, and which meets no other request on its bank, gives a result that is presented from edge ``t + 4`` and can be transferred at edge ``t + 5`` at the earliest. No result, an out-of-range one included, is presented earlier than that.
 * Peak rate: eight source elements are accepted and eight results delivered in every cycle, once gathers overlap (the source of one is written while another is read).
 * A gather of 256 elements (SEW 8, R = 1, ``C`` = 256) with conflict-free indices delivers its last result within 80 cycles of its first source write, when the lanes write, send indices and take results at full rate.
 * ``lane_index_ready`` stays high for a lane that takes its results at full rate and whose indices meet no collisions and find their rows written.

@@ -146,7 +146,7 @@ Index pipeline
      - SRAM read, crossbar, written into the reorder slot
    * - R
      - ``t + 4``
-     - oldest complete slot moved into the result register
+     - the oldest slot, once complete, moved into the result register
 
 Budgets
 -------

@@ -1,10 +1,9 @@
--- VGU buffer protocol at message level: sequencer, lanes, half contexts, release and completion.
-
 -- SIZES
 const
   LANES: 2;
   HALVES: 2;
-  HALF_ROWS: 2;                  -- rows one half holds
+  HALF_REGS: 2;                  -- registers a half holds, four in the unit
+  WORDS: 4;                      -- words a bank
   WINDOW: 2;                     -- REORDER_DEPTH
   QUEUE: 2;                      -- write queue entries a lane
   LIVE_MAX: 2;                   -- gathers accepted and not complete
@@ -12,7 +11,7 @@ const
   COUNT_MAX: 3;                  -- largest index count the sequencer sends
   SOURCE_MAX: 4;                 -- largest N the sequencer configures
   BOTH_LAYOUTS: false;           -- also S = 2 with R = 1 besides S = 1 with R = 2
-  ONE_PER_ROW: true;             -- lanes send one element of each row, and out-of-range
+  ONE_PER_ROW: true;             -- indices name one element of each row, or none
   PLAN_AHEAD: 2;                 -- gathers the lanes may see before completion
   OUT_OF_RANGE: 8;               -- stands for every index at or above N
   IN_FLIGHT: 4;                  -- port, window and result register of a lane
@@ -33,9 +32,8 @@ type
   count_t: 0..COUNT_MAX;
   element_t: 0..OUT_OF_RANGE;
   source_row_t: 0..3;            -- row of a source, R x S at most 4
-  word_t: 0..HALF_ROWS-1;
-  mark_t: 0..HALF_ROWS;
-  pass_t: 0..1;
+  word_t: 0..WORDS-1;
+  mark_t: 0..WORDS;
   queue_count_t: 0..QUEUE;
   window_count_t: 0..WINDOW;
   slot_t: 0..WINDOW-1;
@@ -84,7 +82,6 @@ type
   half_context_t: record
     state: half_state_t;
     owner: gather_t;
-    pass: pass_t;
     watermark: mark_t;
     word: array [word_t] of array [lane_t] of data_t;
   end;
@@ -122,12 +119,15 @@ var
   reject_gather: gather_t;       -- sequencer_next when the rejected packet went out
 
   half: array [half_t] of half_context_t;
-  assign_gather: gather_t;
-  assign_pass: pass_t;
-  fill_gather: gather_t;
+  fill_gather: gather_t;          -- gather being filled, or the next to fill
   fill_row: source_row_t;
   fill_active: boolean;
   fill_half: half_t;
+  row_valid: boolean;             -- rotated row register
+  row_half: half_t;
+  row_word: word_t;
+  row_gather: gather_t;           -- check only
+  row_data: array [lane_t] of data_t;
 
   lane: array [lane_t] of lane_state_t;
 
@@ -142,18 +142,15 @@ begin
   return c.slice * c.regs;
 end;
 
-function passes(c: config_t): 1..2;
+function both_halves(c: config_t): boolean;
 begin
-  return (rows(c) + HALF_ROWS - 1) / HALF_ROWS;
+  return c.regs > HALF_REGS;
 end;
 
-function pass_rows(c: config_t; p: pass_t): mark_t;
+-- rows of the source in one half
+function half_rows(c: config_t): mark_t;
 begin
-  if rows(c) - p * HALF_ROWS > HALF_ROWS then
-    return HALF_ROWS;
-  else
-    return rows(c) - p * HALF_ROWS;
-  endif;
+  return (both_halves(c) ? HALF_REGS : c.regs) * c.slice;
 end;
 
 function share(c: config_t; count: count_t; l: lane_t): count_t;
@@ -183,7 +180,18 @@ begin
   return (k % (c.slice * LANES)) / c.slice;
 end;
 
--- the element of each row that lanes send when ONE_PER_ROW is set
+-- half of a two-half source that holds the element, 0 for a one-half source
+function element_pass(c: config_t; k: element_t): 0..1;
+begin
+  return element_row(c, k) / half_rows(c);
+end;
+
+function element_word(c: config_t; k: element_t): word_t;
+begin
+  return element_row(c, k) % half_rows(c);
+end;
+
+-- the element of each row that the lanes name when ONE_PER_ROW is set
 function representative(c: config_t; k: element_t): boolean;
 var
   row: source_row_t;
@@ -247,12 +255,18 @@ begin
   return live_count < LIVE_MAX & !reject_waiting;
 end;
 
-function owns(h: half_t; g: gather_t; p: pass_t): boolean;
+-- A source of up to HALF_REGS registers owns one half. A larger one owns both and fills
+-- half 0 first, so part p of it sits in half p.
+function owns(h: half_t; g: gather_t; p: 0..1): boolean;
 begin
   if half[h].state = FREE then
     return false;
+  elsif half[h].owner != g then
+    return false;
+  elsif both_halves(table[g].config) then
+    return h = p;
   else
-    return half[h].owner = g & half[h].pass = p;
+    return true;
   endif;
 end;
 
@@ -309,15 +323,15 @@ begin
 end;
 
 function can_read(l: lane_t; i: slot_t): boolean;
-var
-  row: source_row_t;
 begin
   if i >= lane[l].window_count then return false; endif;
   if lane[l].window[i].departed then return false; endif;
-  row := element_row(table[lane[l].window[i].tag].config, lane[l].window[i].index.element);
-  return exists h: half_t do
-           owns(h, lane[l].window[i].tag, row / HALF_ROWS) & half[h].watermark > row % HALF_ROWS
-         endexists;
+  alias e: lane[l].window[i] do
+    return exists h: half_t do
+             owns(h, e.tag, element_pass(table[e.tag].config, e.index.element))
+             & half[h].watermark > element_word(table[e.tag].config, e.index.element)
+           endexists;
+  endalias;
 end;
 
 function progress_possible(): boolean;
@@ -382,35 +396,54 @@ begin
   endif;
 end;
 
-procedure fill(var changed: boolean);
-var
-  word: word_t;
+-- A popped row waits one step in the row register, as it does for one edge in the unit, so
+-- that the next source can take a half in between.
+procedure write_row(var changed: boolean);
 begin
-  -- the half is latched once the pass has one, ahead of its first row
-  if !fill_active & table[fill_gather].live then
-    for h: half_t do
-      if owns(h, fill_gather, fill_row / HALF_ROWS) then
-        fill_half := h;
-        fill_active := true;
-        changed := true;
-      endif;
-    endfor;
+  if !row_valid then return; endif;
+
+  if CHECK_OWNER then
+    assert half[row_half].state = FILLING "row written into a half that is not filling";
+    assert half[row_half].owner = row_gather "row written into a half owned by another gather";
+    assert half[row_half].watermark = row_word "row written out of order";
   endif;
-  if !fill_active then return; endif;
+
+  for l: lane_t do
+    half[row_half].word[row_word][l] := row_data[l];
+  endfor;
+
+  -- only a filling half counts rows; the others are reached with CHECK_OWNER off
+  if half[row_half].state = FILLING then
+    half[row_half].watermark := half[row_half].watermark + 1;
+    if half[row_half].watermark = half_rows(table[half[row_half].owner].config) then
+      half[row_half].state := FULL;
+    endif;
+  endif;
+
+  row_valid := false;
+  undefine row_half;
+  undefine row_word;
+  undefine row_gather;
+  undefine row_data;
+  changed := true;
+end;
+
+procedure pop_row(var changed: boolean);
+var
+  c: config_t;
+begin
+  if !fill_active | row_valid then return; endif;
   for l: lane_t do
     if lane[l].queue_count = 0 then return; endif;
   endfor;
-  word := fill_row % HALF_ROWS;
 
-  if CHECK_OWNER then
-    assert half[fill_half].state = FILLING "row written into a half that is not filling";
-    assert owns(fill_half, fill_gather, fill_row / HALF_ROWS)
-      "row written into a half owned by another gather";
-    assert half[fill_half].watermark = word "row written out of order";
-  endif;
-
+  c := table[fill_gather].config;
+  row_valid := true;
+  row_half := fill_half;
+  row_word := fill_row % half_rows(c);
+  row_gather := fill_gather;
   for l: lane_t do
-    half[fill_half].word[word][l] := lane[l].queue[0];
+    row_data[l] := lane[l].queue[0];
     for i := 1 to QUEUE - 1 do
       lane[l].queue[i - 1] := lane[l].queue[i];
     endfor;
@@ -418,25 +451,15 @@ begin
     lane[l].queue_count := lane[l].queue_count - 1;
   endfor;
 
-  -- only a filling half counts rows; the others are reached with CHECK_OWNER off
-  if half[fill_half].state = FILLING then
-    half[fill_half].watermark := half[fill_half].watermark + 1;
-    if half[fill_half].watermark
-       = pass_rows(table[half[fill_half].owner].config, half[fill_half].pass) then
-      half[fill_half].state := FULL;
-    endif;
-  endif;
-
-  if fill_row + 1 = rows(table[fill_gather].config) then
+  if fill_row + 1 = rows(c) then
     fill_row := 0;
     fill_gather := next_gather(fill_gather);
     fill_active := false;
     undefine fill_half;
   else
     fill_row := fill_row + 1;
-    if fill_row % HALF_ROWS = 0 then
-      fill_active := false;
-      undefine fill_half;
+    if fill_row % half_rows(c) = 0 then
+      fill_half := 1;
     endif;
   endif;
   changed := true;
@@ -445,20 +468,20 @@ end;
 -- The entries of a window are read in any order once eligible.
 procedure read(l: lane_t; i: slot_t; var changed: boolean);
 var
-  row: source_row_t;
+  word: word_t;
   source_lane: lane_t;
 begin
   if !can_read(l, i) then return; endif;
 
   alias e: lane[l].window[i] do
-    row := element_row(table[e.tag].config, e.index.element);
+    word := element_word(table[e.tag].config, e.index.element);
     source_lane := element_lane(table[e.tag].config, e.index.element);
     for h: half_t do
-      if owns(h, e.tag, row / HALF_ROWS) then
-        if isundefined(half[h].word[row % HALF_ROWS][source_lane].gather) then
+      if owns(h, e.tag, element_pass(table[e.tag].config, e.index.element)) then
+        if isundefined(half[h].word[word][source_lane].gather) then
           error "read returned a word left from an earlier owner of the half";
         endif;
-        e.data := half[h].word[row % HALF_ROWS][source_lane];
+        e.data := half[h].word[word][source_lane];
       endif;
     endfor;
     e.departed := true;
@@ -473,7 +496,6 @@ begin
      & forall l: lane_t do passed(issue_pointer(l), half[h].owner) endforall then
     half[h].state := FREE;
     undefine half[h].owner;
-    undefine half[h].pass;
     undefine half[h].watermark;
     -- contents are dropped to keep the state count down, but kept in the early release
     -- variant so that its trace shows whose element a read returned
@@ -484,34 +506,34 @@ begin
   endif;
 end;
 
-procedure assign(var changed: boolean);
+-- The next source takes its half when the fill reaches it: the lower free half, or both
+-- halves once both are free for a gather of twice HALF_REGS.
+procedure start_fill(var changed: boolean);
 var
-  target: half_t;
-  found: boolean;
+  c: config_t;
 begin
-  found := false;
+  if fill_active | !table[fill_gather].live then return; endif;
+  c := table[fill_gather].config;
+  if both_halves(c) then
+    if half[0].state != FREE | half[1].state != FREE then return; endif;
+    fill_half := 0;
+  elsif half[0].state = FREE then
+    fill_half := 0;
+  elsif half[1].state = FREE then
+    fill_half := 1;
+  else
+    return;
+  endif;
+
   for h: half_t do
-    if !found & half[h].state = FREE then
-      target := h;
-      found := true;
+    if h = fill_half | both_halves(c) then
+      half[h].state := FILLING;
+      half[h].owner := fill_gather;
+      half[h].watermark := 0;
     endif;
   endfor;
-  if found & table[assign_gather].live then
-    for h: half_t do
-      assert !owns(h, assign_gather, assign_pass) "pass given a second half";
-    endfor;
-    half[target].state := FILLING;
-    half[target].owner := assign_gather;
-    half[target].pass := assign_pass;
-    half[target].watermark := 0;
-    if assign_pass + 1 < passes(table[assign_gather].config) then
-      assign_pass := assign_pass + 1;
-    else
-      assign_pass := 0;
-      assign_gather := next_gather(assign_gather);
-    endif;
-    changed := true;
-  endif;
+  fill_active := true;
+  changed := true;
 end;
 
 procedure complete(var changed: boolean);
@@ -597,8 +619,13 @@ begin
       endfor;
     endfor;
   endfor;
-  assign_gather := shifted(assign_gather, shift);
   fill_gather := shifted(fill_gather, shift);
+  if row_valid then
+    row_gather := shifted(row_gather, shift);
+    for l: lane_t do
+      shift_data(row_data[l], shift);
+    endfor;
+  endif;
 
   for l: lane_t do
     lane[l].write_gather := shifted(lane[l].write_gather, shift);
@@ -630,7 +657,8 @@ begin
   changed := true;
   while changed do
     changed := false;
-    fill(changed);
+    write_row(changed);
+    pop_row(changed);
     for l: lane_t do
       decode(l, changed);
       for i: slot_t do
@@ -641,7 +669,7 @@ begin
     for h: half_t do
       release(h, changed);
     endfor;
-    assign(changed);
+    start_fill(changed);
     complete(changed);
   endwhile;
   renumber();
@@ -661,7 +689,8 @@ begin
       for l: lane_t do
         for j := 0 to s * r - 1 do
           k := source_element(c, l, j);
-          assert k < elements(c) & element_row(c, k) = j & element_lane(c, k) = l
+          assert k < elements(c) & element_lane(c, k) = l
+                 & element_pass(c, k) = j / half_rows(c) & element_word(c, k) = j % half_rows(c)
             "source layout does not invert";
         endfor;
       endfor;
@@ -692,12 +721,15 @@ begin
   for h: half_t do
     half[h].state := FREE;
   endfor;
-  assign_gather := 0;
-  assign_pass := 0;
   fill_gather := 0;
   fill_row := 0;
   fill_active := false;
   undefine fill_half;
+  row_valid := false;
+  undefine row_half;
+  undefine row_word;
+  undefine row_gather;
+  undefine row_data;
 
   undefine lane;
   for l: lane_t do
@@ -848,10 +880,8 @@ endruleset;
 
 -- PROPERTIES
 invariant "half owned by one gather at a time"
-  forall h: half_t do forall o: half_t do
-    (h != o & half[h].state != FREE & half[o].state != FREE)
-    -> !(half[h].owner = half[o].owner & half[h].pass = half[o].pass)
-  endforall endforall;
+  half[0].state != FREE & half[1].state != FREE & half[0].owner = half[1].owner
+  -> both_halves(table[half[0].owner].config);
 
 invariant "owner of a half is live"
   forall h: half_t do half[h].state != FREE -> table[half[h].owner].live endforall;

@@ -12,7 +12,7 @@ const
   ROWS_1: 1;
   COUNT_1: 1;
   ROWS_2: 1;
-  COUNT_2: 2;
+  COUNT_2: 1;
   FIRST_LANE: 0;                 -- lane each arbiter serves first after reset
   OUT_OF_RANGE: 4;               -- stands for every index at or above N
   NO_INDEX: 5;
@@ -20,7 +20,7 @@ const
 
 -- SWITCHES
   FULL_WINDOW_OLDEST: true;      -- a full window presents only its oldest undeparted entry
-  GRANT_SEEN_LATE: false;        -- the lane sees its grant one cycle late
+  GRANT_SEEN_LATE: false;        -- the window sees its grant one cycle late
   OLDEST_COMPLETE_ANY: false;    -- result register takes the oldest of the complete slots
   LOAD_ON_READY_ONLY: false;     -- result register loads only while lane_result_ready is high
 
@@ -39,6 +39,7 @@ type
   choice_t: 0..NO_INDEX;
   share_t: 0..2;
   age_t: 0..IN_FLIGHT-1;
+  wait_t: 0..2;
 
   -- a word of the buffer, abstracted to the writing gather and element
   data_t: record
@@ -51,7 +52,9 @@ type
     valid: boolean;
     tag: gather_t;
     element: element_t;
+    eligible: boolean;           -- computed a cycle ahead from the copies
     departed: boolean;           -- granted, or out of range
+    zero_wait: wait_t;           -- out of range: edges until the slot completes
     complete: boolean;           -- data in the slot
     granted: boolean;            -- check only, set by every grant
     data: data_t;
@@ -94,11 +97,11 @@ type
 var
   lane: array [lane_t] of lane_state_t;
   half: array [half_t] of half_context_t;
+  copy: array [half_t] of half_context_t;  -- registered copies that the windows read
   memory: array [bank_t] of array [word_t] of data_t;
   read_data: array [bank_t] of data_t;     -- SRAM output in the cycle after a read
   last_grant: array [bank_t] of lane_t;    -- round-robin state
-  assign_next: pointer_t;
-  fill_gather: pointer_t;
+  fill_gather: pointer_t;                  -- gather being filled, or the next to fill
   fill_row: word_t;
   fill_active: boolean;
   fill_half: half_t;
@@ -143,7 +146,7 @@ begin
   return k / LANES;
 end;
 
--- lane l's element of row j sits in bank (j + l) mod 2 of the half
+-- lane l's element of row q sits in bank (q + l) mod 2 of the half, at word q
 function element_bank(h: half_t; k: element_t): bank_t;
 begin
   return h * HALF_BANKS + (element_row(k) + k % LANES) % HALF_BANKS;
@@ -153,6 +156,11 @@ end;
 function passed(a: pointer_t; g: gather_t): boolean;
 begin
   return a > g;
+end;
+
+function held(g: gather_t): boolean;
+begin
+  return exists h: half_t do half[h].owned & half[h].owner = g endexists;
 end;
 
 function half_of(g: gather_t): half_t;
@@ -167,9 +175,12 @@ begin
   return found;
 end;
 
-function held(g: gather_t): boolean;
+-- eligibility as the copies give it: the gather owns a half and the word is below its watermark
+function eligible_now(g: gather_t; k: element_t): boolean;
 begin
-  return exists h: half_t do half[h].owned & half[h].owner = g endexists;
+  return exists h: half_t do
+           copy[h].owned & copy[h].owner = g & copy[h].watermark > element_row(k)
+         endexists;
 end;
 
 function position_slot(l: lane_t; p: count_t): slot_t;
@@ -177,15 +188,10 @@ begin
   return (lane[l].head + p) % DEPTH;
 end;
 
-function eligible(l: lane_t; s: slot_t): boolean;
-var
-  h: half_t;
+function ready_entry(l: lane_t; s: slot_t): boolean;
 begin
   if !lane[l].slot[s].valid then return false; endif;
-  if lane[l].slot[s].departed then return false; endif;
-  if !held(lane[l].slot[s].tag) then return false; endif;
-  h := half_of(lane[l].slot[s].tag);
-  return half[h].watermark > element_row(lane[l].slot[s].element);
+  return !lane[l].slot[s].departed & lane[l].slot[s].eligible;
 end;
 
 function in_flight(l: lane_t): 0..IN_FLIGHT;
@@ -202,8 +208,8 @@ end;
 -- NEXT REQUEST
 -- A granted entry has departed. After a grant the oldest eligible undeparted entry is
 -- presented, after a loss the next one after the loser, wrapping, or the loser again.
--- A full window presents only its oldest undeparted entry, so that round-robin serves it.
-procedure choose_request(l: lane_t; lost: boolean; lost_slot: slot_t);
+-- A window that was full before the edge presents only its oldest undeparted entry.
+procedure choose_request(l: lane_t; full: boolean; lost: boolean; lost_slot: slot_t);
 var
   start: count_t;
   p: count_t;
@@ -213,15 +219,17 @@ begin
   lane[l].request_valid := false;
   undefine lane[l].request_slot;
 
-  if FULL_WINDOW_OLDEST & lane[l].count = DEPTH then
+  if FULL_WINDOW_OLDEST & full then
     found := false;
     for q: slot_t do
       s := position_slot(l, q);
-      if !found & !lane[l].slot[s].departed then
-        found := true;
-        if eligible(l, s) then
-          lane[l].request_valid := true;
-          lane[l].request_slot := s;
+      if !found & lane[l].slot[s].valid then
+        if !lane[l].slot[s].departed then
+          found := true;
+          if lane[l].slot[s].eligible then
+            lane[l].request_valid := true;
+            lane[l].request_slot := s;
+          endif;
         endif;
       endif;
     endfor;
@@ -236,7 +244,7 @@ begin
     if q < lane[l].count & !lane[l].request_valid then
       p := (start + q) % lane[l].count;
       s := position_slot(l, p);
-      if eligible(l, s) then
+      if ready_entry(l, s) then
         lane[l].request_valid := true;
         lane[l].request_slot := s;
       endif;
@@ -292,6 +300,7 @@ begin
 end;
 
 -- RESET
+-- Every gather is accepted at reset; the command channel is in the message model.
 procedure reset();
 begin
   undefine lane;
@@ -317,16 +326,12 @@ begin
     lane[l].retire_pointer := lane[l].decode_gather;
   endfor;
 
-  -- every gather is accepted at reset; the command channel is in the message model
   undefine half;
-  half[0].owned := true;
-  half[0].owner := 0;
-  half[0].watermark := 0;
-  half[1].owned := true;
-  half[1].owner := 1;
-  half[1].watermark := 0;
-  assign_next := 2;
-
+  undefine copy;
+  for h: half_t do
+    half[h].owned := false;
+    copy[h].owned := false;
+  endfor;
   undefine memory;
   undefine read_data;
   for b: bank_t do
@@ -334,8 +339,8 @@ begin
   endfor;
   fill_gather := 0;
   fill_row := 0;
-  fill_active := true;
-  fill_half := 0;
+  fill_active := false;
+  undefine fill_half;
   row_valid := false;
   undefine row_half;
   undefine row_word;
@@ -364,7 +369,7 @@ ruleset send0: choice_t; send1: choice_t; ready0: boolean; ready1: boolean; row:
          & (send1 < elements(lane[1].index_gather) | send1 = OUT_OF_RANGE))
     & (!ready0 | lane[0].result_valid)
     & (!ready1 | lane[1].result_valid)
-    & (!row | fill_active & fill_gather < GATHERS)
+    & (!row | fill_active)
   ==>
   var
     send: array [lane_t] of choice_t;
@@ -380,13 +385,19 @@ ruleset send0: choice_t; send1: choice_t; ready0: boolean; ready1: boolean; row:
     granted_slot: array [lane_t] of slot_t;
     presented: array [lane_t] of boolean;
     presented_slot: array [lane_t] of slot_t;
+    decoded: array [lane_t] of boolean;
+    decoded_slot: array [lane_t] of slot_t;
     release: array [half_t] of boolean;
+    copy_before: array [half_t] of half_context_t;
+    fill_ending: boolean;
     moved: boolean;
     candidate: lane_t;
     s: slot_t;
     free: slot_t;
     g: gather_t;
     b: bank_t;
+    target: half_t;
+    start: boolean;
   begin
     send[0] := send0;
     send[1] := send1;
@@ -473,6 +484,7 @@ ruleset send0: choice_t; send1: choice_t; ready0: boolean; ready1: boolean; row:
     endfor;
 
     -- M: CROSSBAR INTO THE REORDER SLOT
+    -- An out-of-range index completes at the edge at which a read would have written its slot.
     for l: lane_t do
       if lane[l].select_valid then
         alias e: lane[l].slot[lane[l].select_slot] do
@@ -484,6 +496,16 @@ ruleset send0: choice_t; send1: choice_t; ready0: boolean; ready1: boolean; row:
           e.complete := true;
         endalias;
       endif;
+      for k: slot_t do
+        if lane[l].slot[k].valid then
+          if lane[l].slot[k].zero_wait > 0 then
+            lane[l].slot[k].zero_wait := lane[l].slot[k].zero_wait - 1;
+            if lane[l].slot[k].zero_wait = 0 then
+              lane[l].slot[k].complete := true;
+            endif;
+          endif;
+        endif;
+      endfor;
     endfor;
     undefine read_data;
 
@@ -517,8 +539,12 @@ ruleset send0: choice_t; send1: choice_t; ready0: boolean; ready1: boolean; row:
     -- D: DECODE INTO THE WINDOW
     -- A slot freed at this edge can be allocated from the next one.
     for l: lane_t do
+      decoded[l] := false;
+      decoded_slot[l] := 0;
       if lane[l].port_valid & lane[l].decode_gather < GATHERS & count_before[l] < DEPTH then
         free := (lane[l].head + lane[l].count) % DEPTH;
+        decoded[l] := true;
+        decoded_slot[l] := free;
         g := lane[l].decode_gather;
         assert lane[l].port_gather = g "index assigned to another gather";
         alias e: lane[l].slot[free] do
@@ -527,15 +553,18 @@ ruleset send0: choice_t; send1: choice_t; ready0: boolean; ready1: boolean; row:
           e.tag := g;
           e.element := lane[l].port_element;
           e.age := lane[l].port_age;
+          e.granted := false;
+          e.complete := false;
           if lane[l].port_element >= elements(g) then
             e.departed := true;
-            e.complete := true;
+            e.eligible := false;
+            e.zero_wait := 2;
             e.data.zero := true;
           else
             e.departed := false;
-            e.complete := false;
+            e.eligible := eligible_now(g, lane[l].port_element);
+            e.zero_wait := 0;
           endif;
-          e.granted := false;
         endalias;
         lane[l].count := lane[l].count + 1;
         lane[l].port_valid := false;
@@ -554,16 +583,29 @@ ruleset send0: choice_t; send1: choice_t; ready0: boolean; ready1: boolean; row:
     -- REQUEST REGISTER
     for l: lane_t do
       if GRANT_SEEN_LATE then
-        -- the window marks last cycle's grant and takes the request as lost
+        -- the window marks last cycle's grant and takes this cycle's request as lost
         if lane[l].late_grant then
           lane[l].slot[lane[l].late_slot].departed := true;
         endif;
-        choose_request(l, presented[l], presented_slot[l]);
+        choose_request(l, count_before[l] = DEPTH, presented[l], presented_slot[l]);
         lane[l].late_grant := granted[l];
         lane[l].late_slot := granted[l] ? granted_slot[l] : 0;
       else
-        choose_request(l, presented[l] & !granted[l], presented_slot[l]);
+        choose_request(l, count_before[l] = DEPTH, presented[l] & !granted[l], presented_slot[l]);
       endif;
+    endfor;
+
+    -- ELIGIBILITY
+    -- The requests above used the registered eligibility, and a decoded index its own from
+    -- the copies. The other entries now take theirs for the next cycle from the copies.
+    for l: lane_t do
+      for k: slot_t do
+        if lane[l].slot[k].valid & !(decoded[l] & k = decoded_slot[l]) then
+          if !lane[l].slot[k].departed then
+            lane[l].slot[k].eligible := eligible_now(lane[l].slot[k].tag, lane[l].slot[k].element);
+          endif;
+        endif;
+      endfor;
     endfor;
 
     -- I: INDEX PORT
@@ -584,7 +626,9 @@ ruleset send0: choice_t; send1: choice_t; ready0: boolean; ready1: boolean; row:
     endfor;
 
     -- HALF CONTEXTS
-    -- Release looks at the watermark and lane pointers as registered before this edge.
+    -- Release and completion look at the watermarks and lane pointers as registered before
+    -- this edge. A releasing half can be given to the next source at the same edge.
+    copy_before := half;
     for k: half_t do
       release[k] := half[k].owned
                   & half[k].watermark = source_rows(half[k].owner)
@@ -617,26 +661,23 @@ ruleset send0: choice_t; send1: choice_t; ready0: boolean; ready1: boolean; row:
           endif;
         endfor;
       endif;
-      if !half[k].owned & assign_next < GATHERS then
-        half[k].owned := true;
-        half[k].owner := assign_next;
-        half[k].watermark := 0;
-        assign_next := assign_next + 1;
-      endif;
     endfor;
 
     -- FILL
-    -- A popped row is rotated into the row register and written at the next edge.
+    -- A popped row is rotated into the row register and written at the next edge. The next
+    -- source takes the lower free half at the pop of the last row of the one before.
     row_valid := false;
     undefine row_half;
     undefine row_word;
     undefine row_gather;
+    fill_ending := false;
     if row then
       row_valid := true;
       row_half := fill_half;
       row_word := fill_row;
       row_gather := fill_gather;
       if fill_row + 1 = source_rows(fill_gather) then
+        fill_ending := true;
         fill_row := 0;
         fill_gather := fill_gather + 1;
         fill_active := false;
@@ -646,11 +687,23 @@ ruleset send0: choice_t; send1: choice_t; ready0: boolean; ready1: boolean; row:
       endif;
     endif;
     if !fill_active & fill_gather < GATHERS then
-      if held(fill_gather) then
+      start := false;
+      for k: half_t do
+        if !start & !half[k].owned then
+          start := true;
+          target := k;
+        endif;
+      endfor;
+      if start then
+        half[target].owned := true;
+        half[target].owner := fill_gather;
+        half[target].watermark := 0;
         fill_active := true;
-        fill_half := half_of(fill_gather);
+        fill_half := target;
       endif;
     endif;
+
+    copy := copy_before;
 
     for l: lane_t do
       lane[l].issue_pointer := issue_pointer(l);
@@ -665,8 +718,11 @@ rule "all gathers complete"
 ==>
 begin
   reset();
-endrule;
+end;
 
 -- PROPERTIES
 invariant "half owned by one gather at a time"
   half[0].owned & half[1].owned -> half[0].owner != half[1].owner;
+
+invariant "owner of a half is live"
+  forall h: half_t do half[h].owned -> half[h].owner >= oldest endforall;

@@ -50,7 +50,7 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs `signoff run signoff/vgu.toml --only lock,design,bench,mutants`, the flow through global and detailed placement with its constraint and supply checks, the floorplan and scan check on the placed database together with a copy that has one SRAM moved (which must fail), and `signoff run --early` on the placed database.
+It runs `signoff run signoff/vgu.toml --only lock,design,bench,coverage,mutants`, the flow through global and detailed placement with its constraint and supply checks, the floorplan and scan check on the placed database together with a copy that has one SRAM moved (which must fail), and `signoff run --early` on the placed database.
 It ends with a line `N passed, N failed`.
 
 Other targets:
