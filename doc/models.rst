@@ -269,3 +269,9 @@ Result register loaded only by ready (pipeline model, ``LOAD_ON_READY_ONLY``)
   A lane that, as valid/ready allows, raises ready only after it sees valid never gets a result, and the unit stalls (rumur "deadlock").
   The load must also happen when the register is empty.
   Bench test: a lane that holds ``lane_result_ready`` low until ``lane_result_valid`` is high, for every result of a gather.
+
+Each bench test is a directed case in one of the testbench runs: ``WRITE_WAITS_FOR_INDEX`` in ``stalls``, ``EARLY_RELEASE`` in ``range``, ``OLDEST_COMPLETE_ANY`` in ``chain``, ``LOAD_ON_READY_ONLY`` in ``backpressure`` and ``GRANT_SEEN_LATE`` in ``collisions``.
+The testbench cannot see a second SRAM read of one entry, so for ``GRANT_SEEN_LATE`` it checks what the ports show: exactly one result for the lone index, at the minimum latency, and none after it.
+Its reference model also rejects a result without an index, or out of index order, in every run.
+The ``collisions`` run also holds a case that the two-lane models cannot reach.
+There a lane's oldest index of a gather keeps losing its bank to the other seven lanes, with its younger indices on idle banks, while the next gather waits for the half, at 48 timing offsets.

@@ -123,6 +123,8 @@ module vgu_tb;
   logic [7:0]   last_result_valid = '0;
   logic [7:0]   last_result_ready = '0;
   logic [511:0] last_result_data = '0;
+  logic [7:0]   ready_watch = '0;      // lanes whose ready must follow valid
+  logic [7:0]   ready_early = '0;
   longint       overflow_deadline[$];
   int           overflow_need[$];
 
@@ -323,20 +325,23 @@ module vgu_tb;
   // Outputs are sampled at the rising edge and inputs change at the falling edge, clear of any derived clock.
 
   always @(posedge clk) begin : edge_process
-    logic [7:0] write_taken, index_taken;
+    logic [7:0] write_taken, index_taken, result_taken;
     logic seq_taken;
     cycle++;
     reset_history = {reset_history[2:0], !rst_n};
     if (!judging && reset_history[2]) judging = 1'b1;
     write_taken = '0;
     index_taken = '0;
+    result_taken = lane_result_valid & lane_result_ready;
     seq_taken = 1'b0;
     if (judging && !failed) begin
       check_outputs();
       transfers(write_taken, index_taken, seq_taken);
+      ready_early |= lane_result_ready & ~lane_result_valid & ready_watch;
     end
     if (reset_history[1] && !reset_history[2]) flush();
-    stim.drive(cycle + 1, lane_write_valid, write_taken, lane_index_valid, index_taken, seq_valid, seq_taken,
+    stim.drive(cycle + 1, lane_write_valid, write_taken, lane_index_valid, index_taken,
+               lane_result_valid, result_taken, seq_valid, seq_taken,
                next_write_valid, next_write_data, next_index_valid, next_index, next_result_ready,
                next_seq_valid, next_seq_data);
   end
@@ -399,6 +404,40 @@ module vgu_tb;
         if (required) fail($sformatf("no transfer on port %s to reset on", port.name()));
         break;
       end
+      settle();
+    end
+  endtask
+
+  // DIRECTED CASES
+
+  // stream position of the lane's next planned index
+  function automatic int next_position(int lane);
+    return model.index_value[lane].size() + stim.index_queue[lane].size() + stim.index_deferred[lane].size();
+  endfunction
+
+  // The lane stops writing when `left` writes remain in its stream and resumes at release_write().
+  function automatic void hold_write(int lane, int left);
+    stim.write_pause_left[lane] = left;
+    stim.write_pause_until[lane] = 64'h7FFF_FFFF_FFFF_FFFF;
+  endfunction
+
+  function automatic void release_write(int lane);
+    stim.write_pause_until[lane] = 0;
+  endfunction
+
+  task automatic wait_held(string what, int lane);
+    longint start = cycle;
+    while (stim.write_queue[lane].size() > stim.write_pause_left[lane]) begin
+      if (cycle - start > 3000) fail($sformatf("%s: lane %0d never reached its held write; %s", what, lane, model.state_text()));
+      settle();
+    end
+  endtask
+
+  // Waits until the lane has transferred its indices up to stream position `position`.
+  task automatic wait_index(string what, int lane, int position);
+    longint start = cycle;
+    while (model.index_value[lane].size() < position) begin
+      if (cycle - start > 3000) fail($sformatf("%s: lane %0d index %0d not accepted; %s", what, lane, position, model.state_text()));
       settle();
     end
   endtask
@@ -522,6 +561,7 @@ module vgu_tb;
   endtask
 
   task automatic test_collisions();
+    bit [15:0] lone_values[$] = '{16'd0, 16'd9, 16'd18, 16'd27, 16'd31, 16'd12, 16'd130, 16'd255};
     latency_probe(0, 0);
     stim.set_rates(100, 100, 100, 100);
     stim.plan_config(0, 0);
@@ -563,6 +603,82 @@ module vgu_tb;
     drain("one hot bank per gather");
     fairness_limit = 0;
     $display("one hot bank per gather: per-lane results differed by at most %0d", fairness_spread);
+
+    // One result for each index, in order: a lone index on a written row gives one result at t + 5 and nothing more
+    foreach (lone_values[at]) begin
+      stim.set_rates(100, 100, 100, 100);
+      stim.plan_config(3, at < 6 ? 0 : 3);
+      stim.defer_indices = 1'b1;
+      stim.plan_gather(1, PATTERN_IDENTITY);
+      stim.set_index(0, 0, lone_values[at]);
+      stim.defer_indices = 1'b0;
+      wait_writes("source of a lone index");
+      run_cycles(12);
+      probe_latency = 1'b1;
+      stim.release_indices();
+      drain($sformatf("lone index %0d", lone_values[at]));
+      probe_latency = 1'b0;
+      run_cycles(12);
+      if (|lane_result_valid) fail($sformatf("a second result was presented after the lone index %0d", lone_values[at]));
+    end
+
+    // A half is released only when every index of its gather has been served, here one that keeps losing its bank
+    issue_pointer_race();
+  endtask
+
+  // Lane x sends its four indices of G on row 3, the oldest on bank b and the others on the three
+  // banks above it, while every other lane ends G on the same word of bank b. The gather after G
+  // waits for G's half, so an early release would overwrite the word before lane x reads it.
+  task automatic issue_pointer_race();
+    int most_lost = 0;
+    int lost_count[8] = '{default: 0};
+    for (int offset = 0; offset < 48; offset++) begin
+      int lane_x = offset % 8;
+      int bank = (3 * offset + offset / 8) % 8;
+      int source = (bank + 5) % 8;
+      int holder = (lane_x + 4) % 8;
+      int hold = offset % 4;
+      int first[8];
+      int lost = 0;
+
+      stim.set_rates(100, 100, 100, 100);
+      if (offset % 3 != 2) stim.index_hold_until[lane_x] = cycle + offset % 7;
+      stim.plan_config(3, 0);
+      for (int lane = 0; lane < 8; lane++) first[lane] = next_position(lane);
+      stim.plan_gather(32, PATTERN_IDENTITY);
+      for (int lane = 0; lane < 8; lane++) begin
+        if (lane == lane_x)
+          for (int step = 0; step < 4; step++) stim.set_index(lane, step, 16'(((source + step) % 8) * 4 + 3));
+        else
+          stim.set_index(lane, 3, 16'(source * 4 + 3));
+      end
+      if (offset % 2 == 0) begin
+        stim.plan_config(3, 3);
+        stim.plan_gather(256, PATTERN_IDENTITY);
+      end else begin
+        stim.plan_gather(32, PATTERN_RANDOM);
+        stim.plan_gather(32, PATTERN_IDENTITY);
+      end
+
+      // Row 3 of G is held back until lane x has its indices in, then released 0, 3 or 10 cycles later.
+      if (hold > 0) begin
+        hold_write(holder, stim.write_queue[holder].size() - 3);
+        wait_held("last source row of G", holder);
+        wait_index("indices of G", lane_x, first[lane_x] + 4);
+        run_cycles(hold == 1 ? 0 : hold == 2 ? 3 : 10);
+        release_write(holder);
+      end
+      drain($sformatf("oldest index of G losing its bank, offset %0d", offset));
+
+      for (int lane = 0; lane < 8; lane++)
+        if (lane != lane_x && model.result_edge[lane][first[lane] + 3] < model.result_edge[lane_x][first[lane_x]]) lost++;
+      lost_count[lost]++;
+      if (lost > most_lost) most_lost = lost;
+    end
+    $display("oldest index of G served after 0 to 7 other lanes on its bank: %0d %0d %0d %0d %0d %0d %0d %0d offsets",
+             lost_count[0], lost_count[1], lost_count[2], lost_count[3], lost_count[4], lost_count[5], lost_count[6], lost_count[7]);
+    if (most_lost < 5)
+      fail($sformatf("bench: the oldest index of lane x was served behind at most %0d other lanes, the case needs 5 or more", most_lost));
   endtask
 
   task automatic test_backpressure();
@@ -612,6 +728,43 @@ module vgu_tb;
     stim.plan_config(3, 0);
     repeat (40) stim.plan_gather(32, PATTERN_RANDOM);
     drain("short gathers with slow result ports");
+
+    // The result register loads whenever it is empty, so a lane may raise ready only after it sees valid
+    for (int variant = 0; variant < 3; variant++) begin
+      logic [7:0] waiting = variant == 0 ? 8'hFF : variant == 1 ? 8'h55 : 8'h10;
+      longint taken_before[8];
+      stim.set_rates(100, 100, 100, 100);
+      for (int lane = 0; lane < 8; lane++) stim.ready_on_valid[lane] = waiting[lane];
+      run_cycles(2);
+      ready_early = '0;
+      ready_watch = waiting;
+      for (int lane = 0; lane < 8; lane++) taken_before[lane] = lane_results[lane];
+      case (variant)
+        0: begin
+          stim.plan_config(0, 0);
+          stim.plan_gather(256, PATTERN_RANDOM);
+          stim.plan_gather(256, PATTERN_IDENTITY);
+        end
+        1: begin
+          stim.plan_config(3, 1);
+          stim.plan_gather(64, PATTERN_WIDE);
+          stim.plan_gather(17, PATTERN_RANDOM);
+        end
+        default: begin
+          stim.plan_config(3, 0);
+          stim.plan_gather(32, PATTERN_IDENTITY);
+          stim.plan_config(1, 0);
+          stim.plan_gather(128, PATTERN_RANDOM);
+        end
+      endcase
+      drain($sformatf("lanes raising ready only on valid, variant %0d", variant));
+      ready_watch = '0;
+      if (ready_early != 0) fail($sformatf("bench: lanes %b raised ready without a result presented", ready_early));
+      for (int lane = 0; lane < 8; lane++)
+        if (waiting[lane] && lane_results[lane] == taken_before[lane])
+          fail($sformatf("bench: lane %0d took no result while it waited for valid", lane));
+    end
+    stim.set_rates(100, 100, 100, 100);
   endtask
 
   task automatic test_stalls();
@@ -632,6 +785,25 @@ module vgu_tb;
     stim.plan_gather(256, PATTERN_IDENTITY);
     stim.plan_gather(256, PATTERN_RANDOM);
     drain("one slow writer");
+
+    // A write never waits for an index: the indices of two gathers go first, until lane_index_ready falls
+    stim.set_rates(100, 100, 100, 100);
+    for (int lane = 0; lane < 8; lane++) stim.write_hold_until[lane] = 64'h7FFF_FFFF_FFFF_FFFF;
+    stim.plan_config(3, 1);
+    stim.plan_gather(64, PATTERN_RANDOM);
+    stim.plan_gather(64, PATTERN_IDENTITY);
+    begin
+      longint start = cycle;
+      while (lane_index_valid != 8'hFF || lane_index_ready != 8'h00) begin
+        if (cycle - start > 200) fail($sformatf("lane_index_ready %b did not fall with every window full", lane_index_ready));
+        settle();
+      end
+    end
+    run_cycles(20);
+    if (lane_write_ready != 8'hFF)
+      fail($sformatf("lane_write_ready %b low with the write queues empty while only the index port is stalled", lane_write_ready));
+    for (int lane = 0; lane < 8; lane++) stim.write_hold_until[lane] = 0;
+    drain("sources written after the index ports have stalled");
   endtask
 
   task automatic test_range();
@@ -665,6 +837,38 @@ module vgu_tb;
     wait_writes("slow source of gather A", 128 + 32 + 128 + 128);
     stim.write_every = 1;
     drain("gathers after an all out-of-range gather");
+
+    // A half is released only when its last source row is written, even with every index of A out of range or served
+    for (int variant = 0; variant < 4; variant++) begin
+      int holder = (7 + 3 * variant) % 8;
+      int first[8];
+      stim.set_rates(100, 100, 100, 100);
+      stim.plan_config(3, 0);
+      if (variant < 2) begin
+        stim.plan_gather(variant == 0 ? 1 : 32, PATTERN_OUT);
+      end else begin
+        stim.plan_gather(variant == 2 ? 32 : 17, PATTERN_RANDOM);
+        for (int lane = 0; lane < 8; lane++)
+          for (int step = 0; step < lane_share(variant == 2 ? 32 : 17, 32, lane); step++)
+            stim.set_index(lane, step, 16'(4 * stim.pick(0, 7) + stim.pick(0, 2)));
+      end
+      case (variant)
+        0, 2:    stim.plan_config(3, 0);
+        1:       stim.plan_config(0, 0);
+        default: stim.plan_config(0, 1);
+      endcase
+      for (int lane = 0; lane < 8; lane++) first[lane] = next_position(lane);
+      stim.plan_gather(size_of(stim.plan_sew_code, stim.plan_regs_code), PATTERN_RANDOM);
+      for (int lane = 0; lane < 8; lane++) stim.set_index(lane, 0, 16'd0);
+      hold_write(holder, stim.write_queue[holder].size() - 3);
+      wait_held("last source element of A held back", holder);
+      for (int lane = 0; lane < 8; lane++) wait_index("first index of B", lane, first[lane] + 1);
+      run_cycles(300);
+      if (stim.write_queue[holder].size() != stim.write_pause_left[holder])
+        fail("bench: the last source element of A was written while held back");
+      release_write(holder);
+      drain($sformatf("gather B behind a held-back source row of A, variant %0d", variant));
+    end
 
     stim.random_rates(30);
     for (int round = 0; round < 4; round++) begin
@@ -915,6 +1119,37 @@ module vgu_tb;
     stim.plan_config(0, 0);
     repeat (4) stim.plan_gather(256, PATTERN_RANDOM);
     drain("chained gathers with random writes");
+
+    // An out-of-range index returns zero in its place in the lane's order, behind a read of a row still being filled
+    for (int variant = 0; variant < 4; variant++) begin
+      int first = next_position(0);
+      stim.set_rates(100, 100, 100, 100);
+      stim.plan_config(3, 0);
+      if (variant % 2 == 0) begin
+        stim.plan_gather(32, PATTERN_IDENTITY);
+        stim.set_index(0, 0, 16'd31);
+        stim.set_index(0, 1, 16'd32);
+        stim.set_index(0, 2, 16'hFFFF);
+        stim.set_index(0, 3, 16'd3);
+        stim.plan_gather(1, PATTERN_OUT);
+      end else begin
+        stim.plan_gather(1, PATTERN_IDENTITY);
+        stim.plan_gather(1, PATTERN_OUT);
+      end
+      if (variant < 2) begin
+        int holder = variant == 0 ? 7 : 3;
+        hold_write(holder, variant == 0 ? 1 + 4 : 4 + 4);
+        wait_index("index on an unwritten row, then out of range", 0, first + (variant == 0 ? 5 : 2));
+        run_cycles(60);
+        if (model.result_edge[0].size() != first)
+          fail("lane 0 delivered a result while its oldest index waited for its row");
+        release_write(holder);
+      end else begin
+        stim.write_every = 4;
+      end
+      drain($sformatf("zero result behind a read of a row being filled, variant %0d", variant));
+    end
+    stim.write_every = 1;
   endtask
 
   task automatic test_random();

@@ -39,6 +39,9 @@ package vgu_tb_pkg;
     longint write_hold_until[LANES];
     longint index_hold_until[LANES];
     longint ready_hold_until[LANES];
+    int     write_pause_left[LANES];   // writes left at which the lane pauses, -1 for none
+    longint write_pause_until[LANES];
+    bit     ready_on_valid[LANES];     // ready raised only after valid is seen
     longint seq_hold_until;
     bit     freeze;                    // every valid and ready low
 
@@ -47,6 +50,7 @@ package vgu_tb_pkg;
     int hot_bank;
     int next_tag;
     bit defer_indices;
+    int index_start[LANES];            // queue position of the last planned gather's first index
 
     function new(int unsigned seed);
       random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hD6E8_FEB8_6659_FD93);
@@ -118,6 +122,9 @@ package vgu_tb_pkg;
         write_hold_until[lane] = 0;
         index_hold_until[lane] = 0;
         ready_hold_until[lane] = 0;
+        write_pause_left[lane] = -1;
+        write_pause_until[lane] = 0;
+        ready_on_valid[lane] = 1'b0;
       end
       seq_percent = seq;
       seq_hold_until = 0;
@@ -214,12 +221,19 @@ package vgu_tb_pkg;
 
       for (int lane = 0; lane < LANES; lane++) begin
         int share = lane_share(count, elements, lane);
+        index_start[lane] = defer_indices ? index_deferred[lane].size() : index_queue[lane].size();
         for (int step = 0; step < share; step++) begin
           bit [15:0] value = pattern_index(pattern, lane, step, elements, size, rows);
           if (defer_indices) index_deferred[lane].push_back(value);
           else index_queue[lane].push_back(value);
         end
       end
+    endfunction
+
+    // Replaces one index of the gather planned last. Call it before any time passes.
+    function void set_index(int lane, int step, bit [15:0] value);
+      if (defer_indices) index_deferred[lane][index_start[lane] + step] = value;
+      else index_queue[lane][index_start[lane] + step] = value;
     endfunction
 
     function void plan_unknown(int kind);
@@ -255,6 +269,7 @@ package vgu_tb_pkg;
     function void drive(longint next_edge,
                         logic [7:0] write_offered, logic [7:0] write_taken,
                         logic [7:0] index_offered, logic [7:0] index_taken,
+                        logic [7:0] result_offered, logic [7:0] result_taken,
                         logic seq_offered, logic seq_taken,
                         output logic [7:0] write_valid, output logic [511:0] write_data,
                         output logic [7:0] index_valid, output logic [127:0] index,
@@ -264,10 +279,12 @@ package vgu_tb_pkg;
       index = '0;
       seq_data = '0;
       for (int lane = 0; lane < LANES; lane++) begin
+        bit paused;
+        paused = write_queue[lane].size() == write_pause_left[lane] && next_edge < write_pause_until[lane];
         write_valid[lane] = 1'b0;
         if (!freeze && write_queue[lane].size() > 0 &&
             ((write_offered[lane] && !write_taken[lane]) ||
-             (next_edge >= write_hold_until[lane] && next_edge % write_every == 0 && chance(write_percent[lane])))) begin
+             (!paused && next_edge >= write_hold_until[lane] && next_edge % write_every == 0 && chance(write_percent[lane])))) begin
           write_valid[lane] = 1'b1;
           write_data[64*lane +: 64] = write_queue[lane][0];
         end
@@ -280,7 +297,8 @@ package vgu_tb_pkg;
           index[16*lane +: 16] = index_queue[lane][0];
         end
 
-        result_ready[lane] = !freeze && next_edge >= ready_hold_until[lane] && chance(ready_percent[lane]);
+        if (ready_on_valid[lane]) result_ready[lane] = !freeze && result_offered[lane] && !result_taken[lane];
+        else result_ready[lane] = !freeze && next_edge >= ready_hold_until[lane] && chance(ready_percent[lane]);
       end
 
       seq_valid = 1'b0;
