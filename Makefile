@@ -32,12 +32,18 @@ ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 run = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
 
 .PHONY: ci move-macro all synth floorplan global-place place ci-place check-floorplan report-place placement-map run-tcl outline clean FORCE
+.PHONY: cts grt route final gds check-clock check-clock-bad report-route clock-map routed-map signoff
 all: place
 
 synth:        $(STAMPS)/synth.done
 floorplan:    $(STAMPS)/floorplan.done
 global-place: $(STAMPS)/global_place.done
 place:        $(STAMPS)/place.done
+cts:          $(STAMPS)/cts.done
+grt:          $(STAMPS)/grt.done
+route:        $(STAMPS)/route.done
+final:        $(STAMPS)/final.done
+gds:          final
 
 # STAGE KEYS
 # A key holds a hash of what its stage reads and is rewritten only when that hash changes, so a
@@ -59,6 +65,13 @@ $(STAMPS)/global_place.key: KEY = cat $(STAMPS)/floorplan.done; \
   sha256sum flow/global_place.tcl flow/scan_stitch.tcl; $(call section,PLACEMENT)
 $(STAMPS)/place.key: KEY = cat $(STAMPS)/global_place.done; sha256sum flow/repair_place.tcl flow/detail_place.tcl; \
   $(call section,PLACEMENT)
+$(STAMPS)/cts.key: KEY = cat $(STAMPS)/place.done; \
+  sha256sum flow/clock_trunk.tcl flow/clock_sinks.tcl flow/clock_repair.tcl constraints/vgu_flow.sdc; $(call section,CLOCK TREE AND REPAIR)
+$(STAMPS)/grt.key: KEY = cat $(STAMPS)/cts.done; sha256sum flow/route_layers.tcl flow/global_route.tcl; \
+  $(call section,ROUTING)
+$(STAMPS)/route.key: KEY = cat $(STAMPS)/grt.done; sha256sum flow/detail_route.tcl; $(call section,ROUTING)
+$(STAMPS)/final.key: KEY = cat $(STAMPS)/route.done; sha256sum flow/final_rc.tcl flow/final_timing.tcl; \
+  $(call section,FINISHING)
 
 # STAGES
 $(STAMPS)/synth.done: $(STAMPS)/synth.key
@@ -77,6 +90,23 @@ $(STAMPS)/global_place.done: $(STAMPS)/floorplan.done $(STAMPS)/global_place.key
 $(STAMPS)/place.done: $(STAMPS)/global_place.done $(STAMPS)/place.key
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $(STAMPS)/place.key $@
+
+$(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.key
+	$(ORFS) do-4_1_cts do-4_cts
+	cp $(STAMPS)/cts.key $@
+
+$(STAMPS)/grt.done: $(STAMPS)/cts.done $(STAMPS)/grt.key
+	$(ORFS) do-5_1_grt
+	cp $(STAMPS)/grt.key $@
+
+$(STAMPS)/route.done: $(STAMPS)/grt.done $(STAMPS)/route.key
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(STAMPS)/route.key $@
+
+# Fill, the final database with its report, and the GDS
+$(STAMPS)/final.done: $(STAMPS)/route.done $(STAMPS)/final.key
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(STAMPS)/final.key $@
 
 # CHECKS
 # The landing checks, as the README's test command
@@ -98,6 +128,29 @@ check-floorplan:
 move-macro:
 	$(call run,scripts/move_macro.tcl,3_9_move_macro)
 
+# Clock arrival at every register and SRAM clock pin, for each mode and corner, on the database named
+# by CLOCK_DB (default: the newest of 6_final, 5_route and 4_cts).
+CLOCK_DB ?= $(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb $(RESULTS)/4_cts.odb))
+check-clock:
+	@test -n "$(CLOCK_DB)" || { echo "no clock tree database in $(RESULTS)"; exit 1; }
+	@failed=""; \
+	for mode in func shift; do \
+	  for corner in slow typical fast; do \
+	    $(call run,scripts/check_clock.tcl,4_9_check_clock_$${mode}_$${corner}) VGU_CLOCK_DB=$(CLOCK_DB) \
+	      VGU_CLOCK_MODE=$$mode VGU_CLOCK_CORNER=$$corner || failed="$$failed $$mode/$$corner"; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "clock check failed:$$failed"; exit 1; fi; \
+	echo "clock check passed"
+
+# The clock check must reject a skew limit that the tree cannot meet, at the corner that passes.
+check-clock-bad:
+	@if $(call run,scripts/check_clock.tcl,4_9_check_clock_bad) VGU_CLOCK_DB=$(CLOCK_DB) \
+	  VGU_CLOCK_MODE=func VGU_CLOCK_CORNER=typical VGU_CLOCK_MAX_SKEW=5 > $(BUILD_DIR)/check_clock_bad.log 2>&1; then \
+	  cat $(BUILD_DIR)/check_clock_bad.log; echo "the clock check passed a bad input"; exit 1; fi
+	@grep -E 'FAIL: .*skew' $(BUILD_DIR)/check_clock_bad.log
+	@echo "clock check rejected the lowered skew limit"
+
 report-place:
 	$(call run,flow/report_place.tcl,3_9_report_place)
 
@@ -107,6 +160,22 @@ placement-map:
 	  VGU_MAP_TSV=$(BUILD_DIR)/reports/placement_map.tsv
 	klayout -zz -r flow/placement_map.py -rd table=$(BUILD_DIR)/reports/placement_map.tsv \
 	  -rd image=$(BUILD_DIR)/reports/placed.png
+
+# Routed timing at each corner, with the grant loop: make report-route (VGU_REPORT_DB, VGU_REPORT_SPEF)
+report-route:
+	@for corner in slow typical fast; do \
+	  $(call run,flow/report_route.tcl,6_9_report_route_$$corner) VGU_REPORT_CORNER=$$corner; \
+	done
+
+# Picture of the sinks by clock arrival, func mode, slow corner (after check-clock)
+clock-map:
+	klayout -zz -r flow/clock_map.py -rd table=$(BUILD_DIR)/reports/check_clock_func_slow.tsv \
+	  -rd image=$(BUILD_DIR)/reports/cts.png
+
+# Picture of the routed GDS
+routed-map:
+	klayout -zz -r flow/routed_map.py -rd gds=$(RESULTS)/6_final.gds \
+	  -rd properties=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd image=$(BUILD_DIR)/reports/routed.png
 
 # Any Tcl script in the flow's environment: make run-tcl SCRIPT=path
 run-tcl:
@@ -120,5 +189,15 @@ clean:
 
 FORCE:
 
+# SIGNOFF
+# Everything through the GDS, then the sign-off run and the own checks on the final database.
+signoff: $(STAMPS)/final.done
+	@status=0; \
+	signoff run signoff/vgu.toml --out build/signoff/full -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory own-checks OWN_DB=$(RESULTS)/6_final.odb || status=1; \
+	exit $$status
+
 # MODEL
 -include model/murphi/model.mk
+
+-include scripts/own_checks.mk

@@ -7,6 +7,10 @@ set_clock_uncertainty -setup 27 [get_clocks {clk scan_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk scan_clk}]
 # The clock mux passes exactly one of the two clocks, as scan_mode selects.
 set_clock_groups -logically_exclusive -group [get_clocks clk] -group [get_clocks scan_clk]
+# scan_mode drives nothing but the clock mux's select, and it changes only while both clocks are
+# stopped. Its only checks are the clock-gating checks that the mux's gates infer, whose hold side
+# (4.8 ns short at the fast corner) repair would try to meet with a chain of delay cells.
+set_false_path -from [get_ports scan_mode]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

@@ -37,6 +37,55 @@ if {[llength $::vgu_sram_clocks] != 16} {
   utl::error FLW 952 "[llength $::vgu_sram_clocks] SRAM clock pins on [$mux_out getName], not 16"
 }
 
+# GATE CLONES
+# A clock gate whose registers spread over the array (the fill rotator's row gate has over 500)
+# needs a deep tree of its own below it, and the builder then delays every other branch to match.
+# Such a gate is cloned, one clone for each group of about VGU_GATE_GROUP registers in a vertical
+# strip, each at the centre of its group. The clones share the gate's enables.
+set group_size $::env(VGU_GATE_GROUP)
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set output [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach term [$output getITerms] {
+    if {[$term isInputSignal]} { lappend loads [list [lindex [[$term getInst] getLocation] 0] $term] }
+  }
+  if {[llength $loads] <= 2 * $group_size} continue
+  set loads [lsort -integer -index 0 $loads]
+  set groups [expr {int(round([llength $loads] / double($group_size)))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set first [expr {$group * [llength $loads] / $groups}]
+    set last [expr {($group + 1) * [llength $loads] / $groups - 1}]
+    set members [lmap entry [lrange $loads $first $last] { lindex $entry 1 }]
+    if {$group == 0} {
+      set clone $gate
+      set net $output
+    } else {
+      set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone_$group"]
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$output getName]_clone_$group"]
+      $net setSigType CLOCK
+      [$clone findITerm GCLK] connect $net
+      foreach term $members {
+        $term disconnect
+        $term connect $net
+      }
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach term $members {
+      lassign [[$term getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    $clone setLocation [expr {round($sum_x / [llength $members])}] [expr {round($sum_y / [llength $members])}]
+    $clone setPlacementStatus PLACED
+  }
+  utl::info FLW 959 "[$gate getName] cloned into $groups gates for [llength $loads] registers"
+}
+
 # TRUNK TARGET
 # The centre of the registers and clock gates above the SRAM array, where most of them are.
 set array_top 0
@@ -79,6 +128,9 @@ for {set stage [expr {$stages - 1}]} {$stage >= 0} {incr stage -1} {
   if {![string match *clock_trunk_* [$buffer getName]]} {
     utl::error FLW 954 "trunk stage $stage was not inserted ahead of [$net getName]"
   }
+  # The tree builder skips a net that an inserted buffer drives, the root among them, unless the
+  # buffer is marked as part of the netlist.
+  $buffer setSourceType NETLIST
   set ::vgu_trunk_buffers [linsert $::vgu_trunk_buffers 0 [$buffer getName]]
   set net [[$buffer findITerm A] getNet]
   set ::vgu_trunk_nets [linsert $::vgu_trunk_nets 0 [$net getName]]

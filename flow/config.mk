@@ -64,13 +64,30 @@ export SETUP_SLACK_MARGIN = 0
 export PRE_CTS_TCL        = $(VGU_ROOT)/flow/clock_trunk.tcl
 export POST_CTS_TCL       = $(VGU_ROOT)/flow/clock_repair.tcl
 export VGU_FLOW_SDC       = $(VGU_ROOT)/constraints/vgu_flow.sdc
-export VGU_TRUNK_STAGES   = 4
-export VGU_TRUNK_BUFFER   = BUFx12f_ASAP7_75t_L
+export VGU_TRUNK_STAGES   = 3
+export VGU_TRUNK_BUFFER   = BUFx16f_ASAP7_75t_L
+export VGU_GATE_GROUP     = 64
+export VGU_SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+# The SRAM taps sit 30 to 55 ps ahead of the mean register arrival, for the tap buffer and its wire.
+export VGU_SRAM_TAP_EARLY = 55
+export VGU_SRAM_TAP_LATE  = 30
 # Timing is repaired in POST_CTS_TCL, once the SDC has been read against the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
-  -balance_levels -repair_clock_nets -root_buf BUFx12f_ASAP7_75t_L -tree_buf BUFx12f_ASAP7_75t_L \
+  -macro_clustering_size 16 -macro_clustering_max_diameter 60 \
+  -repair_clock_nets -root_buf BUFx12f_ASAP7_75t_L -tree_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL  = $(VGU_ROOT)/flow/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(VGU_ROOT)/flow/global_route.tcl
+export PRE_DETAIL_ROUTE_TCL  = $(VGU_ROOT)/flow/detail_route.tcl
+# Fillers only: decap cells placed after routing can break spacing to the wires.
+override export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+# FINISHING
+export PRE_FINAL_REPORT_TCL  = $(VGU_ROOT)/flow/final_rc.tcl
+export POST_FINAL_REPORT_TCL = $(VGU_ROOT)/flow/final_timing.tcl
 
 # CHECKS
 export VGU_CHECK_UTIL_LOW  = 40

@@ -8,6 +8,8 @@ Timing is read by ``flow/report_place.tcl`` on the detailed placement: slow corn
 Hold is therefore only indicative.
 Overflow is the global placer's final overflow.
 Area counts standard cells and taps, and utilization adds the SRAMs, over the core.
+From r09 on, overflow is the global router's and DRC is the detailed router's count of violations.
+r09 stopped in detailed routing, so its WNS, TNS and hold are the flow's at global route (slow corner for setup, fast for hold, global-route parasitics), and its grant loop slack is from ``flow/report_route.tcl`` with propagated clocks.
 
 .. list-table::
    :header-rows: 1
@@ -20,6 +22,7 @@ Area counts standard cells and taps, and utilization adds the SRAMs, over the co
      - hold (ps)
      - grant loop (ps)
      - overflow
+     - DRC
      - area (um2)
      - utilization
      - SLVT
@@ -31,6 +34,7 @@ Area counts standard cells and taps, and utilization adds the SRAMs, over the co
      - +12.3
      - 102.9
      - 0.099
+     -
      - 5,771
      - 43.2 %
      - 34.8 %
@@ -42,6 +46,7 @@ Area counts standard cells and taps, and utilization adds the SRAMs, over the co
      - +12.3
      - 54.7
      - 0.099
+     -
      - 5,860
      - 43.5 %
      - 0 %
@@ -53,6 +58,7 @@ Area counts standard cells and taps, and utilization adds the SRAMs, over the co
      - +12.5
      - 144.9
      - 0.0997
+     -
      - 5,776
      - 41.7 %
      - 0.1 %
@@ -64,12 +70,14 @@ Area counts standard cells and taps, and utilization adds the SRAMs, over the co
      - +12.4
      - 146.1
      - 0.0985
+     -
      - 5,779
      - 43.2 %
      - 0.1 %
    * - r05
      - region guide over the west strip
      - legalization failed
+     -
      -
      -
      -
@@ -86,6 +94,7 @@ Area counts standard cells and taps, and utilization adds the SRAMs, over the co
      - +12.2
      - 142.2
      - 0.0987
+     -
      - 5,700
      - 42.9 %
      - 0.1 %
@@ -97,6 +106,7 @@ Area counts standard cells and taps, and utilization adds the SRAMs, over the co
      - +12.3
      - 146.0
      - 0.0994
+     -
      - 5,812
      - 43.3 %
      - 0.3 %
@@ -108,9 +118,23 @@ Area counts standard cells and taps, and utilization adds the SRAMs, over the co
      - +12.3
      - 145.4
      - 0.0998
+     -
      - 7,021
      - 43.1 %
      - 0.2 %
+   * - r09
+     - designed clock tree, repair with the tree, routing
+     - global route (detailed route stopped)
+     - +0.4
+     - 0
+     - +14.6
+     - 100.1
+     - 0
+     - 6,733 (3 iterations)
+     - 8,513
+     - 48.2 %
+     - 2.4 %
 
 r02 ran on the first RTL drop, r01 and r03 on the revised lane issue window, r04 and r05 also on the revised command decoder and pass sequencer, r06 also on the revised write queue and pass sequencer, r07 also on the issue pointer that the grant selects, and r08 on the RTL of the trial netlist with a reorder depth of 6.
-The database in ``build/vgu/results`` is r08.
+r09 started from r08's placed database.
+The newest database in ``build/vgu/results`` is r09's global route (``5_1_grt.odb``), and ``3_place.odb`` there is still r08's.

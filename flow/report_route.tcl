@@ -1,0 +1,82 @@
+# DESIGN
+# One corner a session, func mode, propagated clocks and the final SPEF. VGU_REPORT_DB and
+# VGU_REPORT_SPEF name other files than the final ones.
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+set corner $::env(VGU_REPORT_CORNER)
+set libraries [dict get {slow WC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} $corner]
+foreach lib [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
+  read_liberty $lib
+}
+set database [expr {[info exists ::env(VGU_REPORT_DB)] && $::env(VGU_REPORT_DB) ne "" ? $::env(VGU_REPORT_DB) : "$::env(RESULTS_DIR)/6_final.odb"}]
+set spef [expr {[info exists ::env(VGU_REPORT_SPEF)] && $::env(VGU_REPORT_SPEF) ne "" ? $::env(VGU_REPORT_SPEF) : "$::env(RESULTS_DIR)/6_final.spef"}]
+read_db $database
+set ::clock_tree_built 1
+read_sdc $::env(VGU_ROOT)/constraints/vgu_func.sdc
+set_propagated_clock [all_clocks]
+# Before detailed routing there is no SPEF, and placement parasitics stand in, with clock wires on
+# M5 as the tree was built.
+if {[file exists $spef]} {
+  read_spef $spef
+  set source [file tail $spef]
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set source "placement parasitics, clock wires on M5"
+}
+
+proc path_line {path} {
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  format "%9.1f  %-70s %s" [get_property $path slack] $start $end
+}
+
+# SUMMARY
+puts "[string totitle $corner] corner, func mode, propagated clocks, $source"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+set endpoints [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
+puts "setup endpoints below zero: $endpoints"
+set endpoints [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
+puts "hold endpoints below zero: $endpoints"
+report_clock_skew -digits 1
+
+puts "\nTen worst setup paths (slack in ps, start point, end point)"
+foreach path [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
+  puts [path_line $path]
+}
+puts "\nTen worst hold paths (slack in ps, start point, end point)"
+foreach path [find_timing_paths -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
+  puts [path_line $path]
+}
+
+# GRANT LOOP
+# From the lanes' request registers through the bank arbiters, back into the lanes' registers and on
+# to the SRAM address and enable pins.
+set requests [get_cells {g_lane*lane_issue/request_bank*}]
+set arbiters [get_pins -of_objects [get_cells {g_bank*arbiter/*}] -filter "direction == output"]
+set lane_registers {}
+foreach pin [all_registers -data_pins] {
+  if {[string match {g_lane*lane_issue/*} [get_full_name $pin]]} { lappend lane_registers $pin }
+}
+set sram_pins [get_pins {g_bank*sram/macro/addr_in* g_bank*sram/macro/ce_in}]
+set paths [find_timing_paths -from $requests -through $arbiters -to [concat $lane_registers $sram_pins] \
+  -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
+if {![llength $paths]} {
+  utl::error FLW 961 "no grant loop path"
+}
+puts "\nGrant loop, worst five:"
+foreach path $paths {
+  puts [path_line $path]
+}
+puts [format "Grant loop setup slack: %.1f ps" [get_property [lindex $paths 0] slack]]
+report_checks -from $requests -through $arbiters -to [concat $lane_registers $sram_pins] -path_delay max \
+  -fields {fanout capacitance slew} -digits 1
+
+puts "\nWorst setup path"
+report_checks -path_delay max -fields {fanout capacitance slew} -digits 1
+puts "\nWorst hold path"
+report_checks -path_delay min -digits 1
