@@ -10,37 +10,45 @@ It is delivered as a base revision and a final revision that adds same-word coal
 
 ## Status
 
-The figures below come from commit 743c912 (bench runs, sign-off function checks and placement run r08) unless a row names another run.
-The base has reached detailed placement.
-Clock tree, routing, GDS and the whole sign-off run are the next stage and are not done, so nothing is signed off yet.
-The final revision is not started.
+The base is not signed off.
+It has reached a designed clock tree and global routing (run r09); detailed routing did not converge and was stopped, so there is no routed layout and no GDS yet.
+The whole `signoff run signoff/vgu.toml -D stage=5_1_grt_named` on the global-routed database reads SIGNOFF OPEN: 14 checks pass (design, bench, coverage, mutants, gate simulation, size, equivalence with the synthesized netlist and with the RTL, structure, crossings, placement, macros, goals, lock), and every miss stands in `signoff/pending` with its figure and cause.
+Most of those misses are checks that need routed wires (parasitics, corners, slack, clocks, electrical, power, IR drop, DRC, LVS).
+The final revision is not started, and the RTL is not frozen yet.
+
+Figures come from commit 45e95cc: bench runs and sign-off function checks on the RTL, placement run r08 and the global-routed run r09.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 909 ps, slack >= 0 | +25.0 ps after placement (ideal clocks, placement parasitics) | r08 |
-| grant loop setup slack at SS after placement | >= 120 ps | 145.4 ps | r08 |
-| hold at SS and FF | slack >= 0 | not measured with a clock tree yet (+12.3 ps with ideal clocks) | r08 |
+| core clock, setup at SS with 5% OCV | 909 ps, slack >= 0 | +0.4 ps at global route (propagated clocks); +25.0 ps after placement | r09, r08 |
+| grant loop setup slack at SS | >= 120 ps | 100.1 ps with the built tree at global route (miss); 145.4 ps after placement | r09, r08 |
+| hold at FF | slack >= 0 | +14.6 ps at global route; not yet on extracted wires | r09 |
 | 256-element conflict-free gather, first write to last result | <= 80 cycles | 72 cycles | bench `workload` |
 | peak rate, 64-cycle average in overlapped gathers | >= 16 elements a cycle | 16.000 | bench `workload` |
 | index-to-result latency without collisions | <= 6 cycles | 5 cycles | bench `collisions`, `eight`, `packets`, `reset`, `chain` |
-| clock insertion delay / skew, every corner | <= 350 ps / <= 80 ps | no clock tree yet | |
-| static IR drop per rail, 3 mW per SRAM | <= 3% | not analysed yet | |
-| SLVT share of cells | <= 25% | 0.2% | r08 |
-| utilization, base (final revision) | about 43% (46%) | 43.1% (outline derived for 46%) | r08 |
+| clock insertion delay, SS / TT / FF | <= 350 ps | 395.1 / 319.0 / 280.3 ps (miss at SS) | r09, `scripts/check_clock.tcl` |
+| clock skew, SS / TT / FF | <= 80 ps | 82.5 / 73.8 / 71.4 ps (miss at SS) | r09 |
+| static IR drop per rail, 3 mW per SRAM | <= 3% | not analysed (no routed wires) | |
+| SLVT share of cells | <= 25% | 2.4% | r09 |
+| utilization, base (final revision) | about 43% (46%) | 43.1% placed; 48.2% after 8,279 hold buffers | r08, r09 |
 | outline | about 1.8:1, long edge north | 232.8 x 127.4 um core, 1.800:1 | r08 |
-| signal layers | M1 to M7 | M7 is the top routing layer; no route yet | r08 |
+| signal layers | M1 to M7 | M7 is the top routing layer | r09 |
 | cells | planned 50,000 | 47,249 at synthesis (reorder depth 6) | synthesis of 743c912 |
 
-Closed so far: the function checks of `signoff run signoff/vgu.toml --only lock,design,bench,coverage,mutants` pass (bench 15 of 15, coverage 3 of 3, mutants 27 of 30 and 19 of 20 with 3 survivors), and the early constraint check passes on the placed database.
+The clock figures were measured on the clock-tree database with placement parasitics, over every flop and SRAM clock pin.
 
 Open:
 
-- Clock tree, routing, GDS, the whole `signoff run`, and the own sign-off scripts (scan shift through every chain, four-state reset simulation, clock insertion and skew at every corner). Until the whole run exists there is no `signoff/pending` list.
-- RTL freeze and the fixed outline. The outline is still derived from each synthesis count.
+- Detailed routing: 6,733 violations after three iterations, mostly on M2 and M3. Heavier derating of M2 and M3 is prepared for the next run and was tried at global route only.
+- Clock tree at SS: 45 ps over the insertion target and 2.5 ps over the skew target. The builder put balancing delays on the ungated branches, and the taps of SRAM banks 14 and 15 sit on long wires.
+- Grant loop: 100.1 ps at SS with the built tree, short of the 120 ps that the final revision needs. The lane's request registers are clocked about 70 ps after the issue pointers that they feed.
+- Hold repair added about 8,000 buffers, most on the scan-chain inputs, which takes utilization to 48%.
+- RTL freeze and the fixed outline; the outline is still derived from each synthesis count.
 - The final revision with same-word coalescing.
 - Sustained rate: over long windows of back-to-back four-register gathers the unit averages 15.875 elements a cycle, not 16, because each change of gather loses about three cycles (a full-rate fill blocks reads of its own half, and a half is refilled only after the last grant of its gather). The peak figure of 16 holds over 64-cycle windows between changes.
-- Three mutants survive: two in the lane window's choice of the next request after a lost arbitration (they change only the order of service under collisions, which the interface leaves free), and one that reloads the rejection tag while `seq_done_valid` is low. They need better tests.
+- Three mutants survive: two in the lane window's choice of the next request after a lost arbitration, which change only the order of service under collisions that the interface leaves free, and one that reloads the rejection tag while `seq_done_valid` is low, which the port never shows. No port-level test was found for them.
 - The sequencer channel takes at most one packet every two cycles, as the interface states, so that packets are decoded from their port register.
+- The flow SDC has a false path from `scan_mode`, which only selects the clock mux and changes only with both clocks stopped; the sign-off mode SDCs hold it by case analysis instead.
 
 ## Using it
 
@@ -61,7 +69,11 @@ Other targets:
 | `make check-floorplan` | utilization, macro places and orientations, channels, pin edges and order, scan chains, routing layers |
 | `make report-place` | placed timing and the grant loop's slack |
 | `make placement-map` | the placement picture |
-| `make model` | the Murphi models of the buffer protocol (outside CI) |
+| `make cts`, `grt`, `route`, `gds` | clock tree, global and detailed routing, the final stage and GDS |
+| `make check-clock` | insertion delay, skew and clock slew at every corner and mode |
+| `make own-checks` | scan shift through every chain, four-state reset simulation, layout figures |
+| `make signoff` | everything through GDS, then `signoff run signoff/vgu.toml` and the own checks (hours; outside CI) |
+| `make model` | the Murphi models of the buffer protocol (outside CI; `make model-negative` shows each failing on a broken variant) |
 
 Set `NUM_CORES` to pin the thread count (default 8).
 `build/` may be a link to a cache folder.
