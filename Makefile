@@ -191,13 +191,16 @@ FORCE:
 
 # SIGNOFF
 # Everything through the GDS, then the sign-off run and the own checks on the final database.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: $(STAMPS)/final.done
 	@status=0; \
-	signoff run signoff/vgu.toml --out build/signoff/full -j $(NUM_CORES) || status=1; \
+	signoff run signoff/vgu.toml --out build/signoff/full -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks OWN_DB=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory check-clock CLOCK_DB=$(RESULTS)/6_final.odb || status=1; \
 	exit $$status
 
 # MODEL
 -include model/murphi/model.mk
 
 -include scripts/own_checks.mk
+-include flow/views.mk

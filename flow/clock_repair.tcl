@@ -11,9 +11,31 @@ report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# SCAN INPUTS
+# Each scan input is driven straight from the previous flop of its chain, mostly on the same leaf
+# of the tree. At the full hold margin nearly every one of them took a buffer (7,800 in r09), so
+# they are repaired on their own, to the smaller margin that the later stages use.
+set block [ord::get_db_block]
+set scan_inputs {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend scan_inputs [sta::find_pin "[$inst getName]/SI"]
+  }
+}
+set histogram [dict create]
+foreach pin $scan_inputs {
+  dict incr histogram [expr {min(30, max(-30, 5 * int(floor([get_property $pin slack_min] / 5.0))))}]
+}
+utl::info FLW 961 "hold slack of [llength $scan_inputs] scan inputs by 5 ps bin: [lsort -integer -stride 2 -index 0 $histogram]"
+
 # REPAIR
-# Setup and hold at both corners, the SRAM inputs' 50 ps of hold among them.
-repair_timing_helper
+# Setup, and hold at both corners with the functional margin, the SRAM inputs' 50 ps among them.
+# The scan inputs are left out of this pass by a hold exception that is removed right after it.
+set_false_path -hold -to $scan_inputs
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(VGU_HOLD_MARGIN) \
+  -repair_tns $::env(TNS_END_PERCENT) -verbose
+unset_path_exceptions -hold -to $scan_inputs
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

@@ -59,7 +59,10 @@ export VGU_GRANT_MARGIN         = 120
 export VGU_SCAN_CHAINS          = 16
 
 # CLOCK TREE AND REPAIR
-export HOLD_SLACK_MARGIN  = 20
+# Hold margins: 20 ps for functional paths after the tree, 5 ps for the scan inputs and for the
+# repairs at global route.
+export VGU_HOLD_MARGIN    = 20
+export HOLD_SLACK_MARGIN  = 5
 export SETUP_SLACK_MARGIN = 0
 export PRE_CTS_TCL        = $(VGU_ROOT)/flow/clock_trunk.tcl
 export POST_CTS_TCL       = $(VGU_ROOT)/flow/clock_repair.tcl

@@ -49,7 +49,7 @@ puts "\nGrant loop: [llength $requests] request registers, [llength $arbiters] a
 foreach {label targets} [list "into the lane registers" $lane_registers "into the SRAM address and enable" $sram_pins] {
   set paths [find_timing_paths -from $requests -through $arbiters -to $targets -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
   if {![llength $paths]} {
-    utl::error FLW 960 "no grant loop path $label"
+    utl::error FLW 966 "no grant loop path $label"
   }
   puts "Grant loop $label, worst five:"
   foreach path $paths {

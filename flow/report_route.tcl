@@ -66,7 +66,7 @@ set sram_pins [get_pins {g_bank*sram/macro/addr_in* g_bank*sram/macro/ce_in}]
 set paths [find_timing_paths -from $requests -through $arbiters -to [concat $lane_registers $sram_pins] \
   -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
 if {![llength $paths]} {
-  utl::error FLW 961 "no grant loop path"
+  utl::error FLW 967 "no grant loop path"
 }
 puts "\nGrant loop, worst five:"
 foreach path $paths {

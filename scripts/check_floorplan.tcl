@@ -251,6 +251,6 @@ foreach bterm [$block getBTerms] {
 figure "signal pins above M7" $high_pins 0 [expr {$high_pins == 0}]
 
 if {$misses} {
-  utl::error FLW 950 "$misses floorplan figures missed"
+  utl::error FLW 968 "$misses floorplan figures missed"
 }
 puts "Floorplan check passed"
