@@ -235,7 +235,25 @@ It is derived from the base's placed cell area ``A``, about 8% more logic for th
 ``core area = (1.08 x A + 5,778 um2) / 0.46``
 
 With the planned 6,500 um2 of cells this gives 27,800 um2, a core of about 224 x 124 um, and a base utilization near 43%.
-The first synthesis count replaces the planned area, and the figures in use are those of the run records.
+
+The outline was fixed at RTL freeze from the frozen base's synthesis, 6,340 um2 of cells, and 571 um2 more for the scan flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - die
+     - 237.168 x 131.760 um (1.800:1), origin at the southwest corner
+   * - core
+     - 232.848 x 127.440 um at (2.160, 2.160) um, 29,674 um2
+   * - base cells, estimated from synthesis with scan
+     - 6,911 um2, 43.2% with the SRAMs and taps
+   * - final revision, base plus 8%
+     - 7,463 um2, 45.0% with the SRAMs and taps
+
+The core height is rounded up to whole rows of 2.16 um, so the final revision lands just under 46%.
+Hold buffers and the clock tree come on top of these figures after placement (see the run records).
 
 Macro array
 ~~~~~~~~~~~
@@ -297,7 +315,9 @@ An LVT tree would come to about 360 to 380 ps at SS, so the plan is:
 * a trunk on M6 and M7 with a double-width rule from the mux to the centre of the logic above the array, at most 80 ps,
 * an H-tree of strong buffers feeding local trees of three levels,
 * the SRAM clock pins on the register tree, not on a macro tree of their own,
-* clock buffers and gates swapped to SLVT after the tree is built, flops left in LVT (7,000 SLVT flops would use most of the 25% SLVT share).
+* clock buffers and gates swapped to SLVT after the tree is built, flops left in LVT (7,000 SLVT flops would use most of the 25% SLVT share),
+* the builder's chain of delay buffers above the ungated registers shortened, one buffer at a time, until their mean arrival at SS is within half a buffer (7 ps) of the gated registers' mean, because the builder's own delay model overestimates the gated branches,
+* each SRAM clock buffer placed in its channel halfway between the SRAM's clock pin and its tap on the register tree.
 
 Registers on port paths must lie within about 45 ps of the mean clock arrival, because the port budgets count from it.
 
@@ -317,6 +337,10 @@ Scan
 Scan is full mux-D scan with 16 chains balanced within one flop, stitched by placement.
 The SRAMs are not scanned.
 Modes are func (``scan_mode`` and ``scan_en`` low) and shift (both high, ``rst_n`` held high).
+
+Each scan input is driven straight from the previous flop of its chain, so its hold slack is the flop's clock-to-output less the skew between the two flops.
+After the tree, hold is repaired with a 20 ps margin on functional paths and a 5 ps margin on scan inputs.
+A 20 ps margin on the scan inputs took a buffer on nearly every one of them (7,800 in r09), where a 5 ps margin took about 2,900 (r10).
 
 Power
 -----

@@ -70,7 +70,9 @@ export VGU_FLOW_SDC       = $(VGU_ROOT)/constraints/vgu_flow.sdc
 export VGU_TRUNK_STAGES   = 3
 export VGU_TRUNK_BUFFER   = BUFx16f_ASAP7_75t_L
 export VGU_GATE_GROUP     = 64
-export VGU_SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export VGU_SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
+# One SLVT BUFx12f at the slow corner (ps), the step of the balance between gated and ungated branches
+export VGU_BALANCE_STEP   = 14
 # The SRAM taps sit 30 to 55 ps ahead of the mean register arrival, for the tap buffer and its wire.
 export VGU_SRAM_TAP_EARLY = 55
 export VGU_SRAM_TAP_LATE  = 30
