@@ -54,15 +54,8 @@ foreach path [find_timing_paths -path_delay min -group_path_count 10 -endpoint_p
 }
 
 # GRANT LOOP
-# From the lanes' request registers through the bank arbiters, back into the lanes' registers and on
-# to the SRAM address and enable pins.
-set requests [get_cells {g_lane*lane_issue/request_bank*}]
-set arbiters [get_pins -of_objects [get_cells {g_bank*arbiter/*}] -filter "direction == output"]
-set lane_registers {}
-foreach pin [all_registers -data_pins] {
-  if {[string match {g_lane*lane_issue/*} [get_full_name $pin]]} { lappend lane_registers $pin }
-}
-set sram_pins [get_pins {g_bank*sram/macro/addr_in* g_bank*sram/macro/ce_in}]
+source $::env(VGU_ROOT)/flow/grant_loop.tcl
+lassign [grant_loop_points] requests arbiters lane_registers sram_pins
 set paths [find_timing_paths -from $requests -through $arbiters -to [concat $lane_registers $sram_pins] \
   -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
 if {![llength $paths]} {

@@ -95,15 +95,8 @@ figure "SLVT cells" $slvt
 figure "SLVT share (%)" [format %.2f $share] "at most 25" [expr {$slvt <= 0.25 * $cells}]
 
 # GRANT LOOP
-# The same start and end points as placement's report and repair, with the word registers added
-# to the requests.
-set requests [get_cells {g_lane*lane_issue/request_bank* g_lane*lane_issue/request_word*}]
-set arbiters [get_pins -of_objects [get_cells {g_bank*arbiter/*}] -filter "direction == output"]
-set lane_registers {}
-foreach pin [all_registers -data_pins] {
-  if {[string match {g_lane*lane_issue/*} [get_full_name $pin]]} { lappend lane_registers $pin }
-}
-set sram_pins [get_pins {g_bank*sram/macro/addr_in* g_bank*sram/macro/ce_in}]
+source $::env(VGU_ROOT)/flow/grant_loop.tcl
+lassign [grant_loop_points] requests arbiters lane_registers sram_pins
 puts "Grant loop: [llength $requests] request registers, [llength $arbiters] arbiter outputs,\
       [llength $lane_registers] lane register inputs, [llength $sram_pins] SRAM pins"
 if {![llength $requests] || ![llength $arbiters] || ![llength $lane_registers] || [llength $sram_pins] != 128} {
