@@ -9,3 +9,9 @@ foreach inst [$block getInsts] {
   incr renamed
 }
 utl::info FLW 962 "$renamed instances renamed apart from their nets"
+
+# ITERATIONS
+# The router reaches its floor within about 20 iterations here. In r10 the violations stayed at 8
+# from iteration 17 on (M4 spacing at the SRAM output pins that face the abutting row), and the
+# iterations up to the default of 64 took about half an hour more.
+set ::env(DETAILED_ROUTE_END_ITERATION) 30
