@@ -134,7 +134,20 @@ r09 stopped in detailed routing, so its WNS, TNS and hold are the flow's at glob
      - 8,513
      - 48.2 %
      - 2.4 %
+   * - r10
+     - scan inputs' hold repaired apart at 5 ps; routed, GDS, whole sign-off
+     - GDS
+     - -30.5
+     - -376.7
+     - -10.0
+     - -30.5
+     - 0
+     - 8
+     - 8,035
+     - 46.6 %
+     - 2.6 %
 
 r02 ran on the first RTL drop, r01 and r03 on the revised lane issue window, r04 and r05 also on the revised command decoder and pass sequencer, r06 also on the revised write queue and pass sequencer, r07 also on the issue pointer that the grant selects, and r08 on the RTL of the trial netlist with a reorder depth of 6.
 r09 started from r08's placed database.
-The newest database in ``build/vgu/results`` is r09's global route (``5_1_grt.odb``), and ``3_place.odb`` there is still r08's.
+r10 was built by ``make`` from synthesis; its WNS, TNS, hold and grant loop are read on the routed layout with the extracted SPEF, one corner a session (setup and loop at SS, hold at FF), and its DRC count is the detailed router's final count.
+Its area, utilization and SLVT share are the layout figures of ``6_final.odb``.

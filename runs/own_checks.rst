@@ -7,7 +7,7 @@ Every script fails with a message on a miss, and also when it cannot run: a miss
 Output goes to ``build/own``.
 The root Makefile needs the line ``-include scripts/own_checks.mk``.
 
-All figures below are from the r08 placed database (reorder depth 6, 7,826 flops).
+The figures in the first table are from the r08 placed database (reorder depth 6, 7,826 flops); those of the routed base follow at the end.
 
 .. list-table::
    :header-rows: 1
@@ -175,8 +175,26 @@ Each target builds its bad input under ``build/own/cases`` and passes only if th
 
 The four-state case uses a stand-in with one reset removed, because the real RTL has none missing.
 
-Open points
------------
+On the routed base (r10)
+------------------------
 
-* The routed branch of the layout figures (extraction, propagated clocks) has not run yet, because there is no routed database so far.
-* The scan shift has run only on placed databases. Clock tree and hold buffers on the scan path are followed by the trace, but are untested.
+``make own-checks OWN_DB=build/vgu/results/6_final.odb`` and ``make check-clock CLOCK_DB=build/vgu/results/6_final.odb`` ran on r10's final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r10 result
+   * - ``scan-shift``
+     - pass: 16 chains of 489 to 490 flops, 7,826 flops, 618 shift cycles, through the tree and the hold buffers
+   * - ``four-state``
+     - pass: reset at edge 2, gather done at edge 34
+   * - ``layout-figures``
+     - fail: grant loop -30.5 ps at SS (at least 120); utilization 46.6%, SLVT 2.6% (1,523 of 58,009 cells)
+   * - ``check-clock``
+     - fail: insertion 408.9 ps at SS (422.2 ps in shift mode), skew 102.3, 90.4 and 86.2 ps at SS, TT and FF
+
+The scan shift first stopped with ``no simulation model for ICGx2_ASAP7_75t_SL``, because the tree swaps the clock gates to SLVT.
+The script now wraps the LVT model for the clock gates of the other flavours.
+After that change ``make scan-shift-bad`` still failed as it should (``scan shift: FAIL: 128 bits came out wrong``).
+The layout figures extracted the routed database themselves (``extract_parasitics``) rather than reading the flow's SPEF; ``check-clock`` read ``6_final.spef``.
