@@ -10,6 +10,9 @@ It is delivered in two revisions: the base, and a final revision that adds same-
 The behaviour at the ports is specified in the VGU interface document.
 This document gives the structure, the budgets that set it, the floorplan and the clocking.
 
+The base RTL and its outline are frozen.
+A later change to ``rtl/`` needs a reason from a report, a review or a failing test, and the final revision's changes come as a patch on a copy of the frozen RTL.
+
 Buffer and passes
 -----------------
 
@@ -236,7 +239,8 @@ It is derived from the base's placed cell area ``A``, about 8% more logic for th
 
 With the planned 6,500 um2 of cells this gives 27,800 um2, a core of about 224 x 124 um, and a base utilization near 43%.
 
-The outline was fixed at RTL freeze from the frozen base's synthesis, 6,340 um2 of cells, and 571 um2 more for the scan flops:
+The outline was fixed at RTL freeze as the one that runs r08 to r11 were built in.
+It was derived from 6,340 um2 of synthesized cells (r08's synthesis, whose RTL was later rewritten without a change of function; the frozen RTL synthesizes to 6,329 um2) and 571 um2 more for the scan flops:
 
 .. list-table::
    :header-rows: 1

@@ -45,10 +45,10 @@ export VGU_FINAL_GROWTH    = 0.08
 export VGU_TARGET_UTIL     = 0.46
 export VGU_ASPECT          = 1.8
 export VGU_TAP_SHARE       = 0.004
-# Cell area that placement adds to the synthesised netlist beyond the scan flops, as measured on the
-# placed runs. At RTL freeze the placed base area is given instead, which fixes the outline.
+# Fixed at RTL freeze: the frozen base's synthesised cell area with its scan flops (um2), which gives
+# the outline of the VGU plan (Outline) for this and the final revision.
 export VGU_PLACE_GROWTH    = 0.0
-export VGU_PLACED_CELL_AREA ?=
+export VGU_PLACED_CELL_AREA = 6910.5
 
 # PLACEMENT
 export PLACE_DENSITY            = 0.60
