@@ -164,7 +164,11 @@ The first whole run (``signoff run signoff/vgu.toml --record``, 28 minutes at ``
    constrained, exceptions, record; open: routing, ir, slack, clocks, electrical
 
 Every check in the failed list failed only because ``signoff/pending`` still listed it from r09 with nothing left to fail (``nothing fails under the pending row``): DRC, LVS, the grid, power, parasitics, corners and the constraint checks all passed on this layout.
-The pending list was then cut to the five checks that miss, each with r10's figure, and the whole run was made again; its verdict is in the README.
+The pending list was then cut to the five checks that miss, each with r10's figure, and the whole run was made again (29 minutes)::
+
+   SIGNOFF OPEN vgu (not signed off): 24 passed; open: routing, ir, slack, clocks, electrical; not applicable:
+   frozen, antenna, rebuilt, levels, faults
+
 The misses:
 
 * slack: the setup and hold misses above (setup -30.5 ps at SS, hold -10.0 ps at FF and -0.8 ps at TT).
