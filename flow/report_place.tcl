@@ -14,29 +14,18 @@ read_sdc $::env(VGU_ROOT)/constraints/vgu_func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-proc path_line {path} {
-  set start [get_full_name [get_property $path startpoint]]
-  set end [get_full_name [get_property $path endpoint]]
-  format "%9.1f  %-70s %s" [get_property $path slack] $start $end
-}
+source $::env(VGU_ROOT)/flow/reports.tcl
 
 # SUMMARY
 puts "Slow corner, func mode, placement parasitics"
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
+slack_summary max
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
-set endpoints [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
-puts "setup endpoints below zero: $endpoints"
 
 # WORST PATHS
-puts "\nTen worst setup paths (slack in ps, start point, end point)"
-foreach path [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
-  puts [path_line $path]
-}
+worst_paths max
 
 # GRANT LOOP
-source $::env(VGU_ROOT)/flow/grant_loop.tcl
 lassign [grant_loop_points] requests arbiters lane_registers sram_pins
 puts "\nGrant loop: [llength $requests] request registers, [llength $arbiters] arbiter outputs"
 foreach {label targets} [list "into the lane registers" $lane_registers "into the SRAM address and enable" $sram_pins] {

@@ -26,35 +26,17 @@ if {[file exists $spef]} {
   set source "placement parasitics, clock wires on M5"
 }
 
-proc path_line {path} {
-  set start [get_full_name [get_property $path startpoint]]
-  set end [get_full_name [get_property $path endpoint]]
-  format "%9.1f  %-70s %s" [get_property $path slack] $start $end
-}
+source $::env(VGU_ROOT)/flow/reports.tcl
 
 # SUMMARY
 puts "[string totitle $corner] corner, func mode, propagated clocks, $source"
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
-set endpoints [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
-puts "setup endpoints below zero: $endpoints"
-set endpoints [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
-puts "hold endpoints below zero: $endpoints"
+slack_summary max
+slack_summary min
 report_clock_skew -digits 1
-
-puts "\nTen worst setup paths (slack in ps, start point, end point)"
-foreach path [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
-  puts [path_line $path]
-}
-puts "\nTen worst hold paths (slack in ps, start point, end point)"
-foreach path [find_timing_paths -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
-  puts [path_line $path]
-}
+worst_paths max
+worst_paths min
 
 # GRANT LOOP
-source $::env(VGU_ROOT)/flow/grant_loop.tcl
 lassign [grant_loop_points] requests arbiters lane_registers sram_pins
 set paths [find_timing_paths -from $requests -through $arbiters -to [concat $lane_registers $sram_pins] \
   -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]

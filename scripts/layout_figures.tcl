@@ -95,7 +95,7 @@ figure "SLVT cells" $slvt
 figure "SLVT share (%)" [format %.2f $share] "at most 25" [expr {$slvt <= 0.25 * $cells}]
 
 # GRANT LOOP
-source $::env(VGU_ROOT)/flow/grant_loop.tcl
+source $::env(VGU_ROOT)/flow/reports.tcl
 lassign [grant_loop_points] requests arbiters lane_registers sram_pins
 puts "Grant loop: [llength $requests] request registers, [llength $arbiters] arbiter outputs,\
       [llength $lane_registers] lane register inputs, [llength $sram_pins] SRAM pins"
