@@ -175,7 +175,9 @@ The misses:
 * electrical: 61 pins over the 320 ps slew limit at SS (worst 351 ps at ``read_crossbar/place7873/A``), and four scan ports (``scan_in[2]``, ``scan_out[2]``, ``scan_out[8]``, ``scan_out[9]``) that meet logic with no buffer between.
 * clocks: 23 of 1,941 port registers more than 45.5 ps from the mean arrival at SS (worst 50.2 ps), and one at TT.
 * routing: the 8 M4 markers at the SRAM pins.
-* ir: 10.9% on VDD (76.1 mV at SRAM bank 12) and 8.5% on VSS (59.7 mV at bank 15), against 3%, with 3 mW in each SRAM and the bumps of ``[power]``. The worst points are at the south-row SRAMs; we have not yet looked at how the grid reaches them.
+* ir: 10.9% on VDD (76.1 mV at SRAM bank 12) and 8.5% on VSS (59.7 mV at bank 15), against 3%, with 3 mW in each SRAM and the bumps of ``[power]``.
+  Binned over the core from sign-off's ``VDD.voltage.csv``, the worst drop is 7 to 20 mV above the array and grows towards the south edge, to 40 to 76 mV over the south row of SRAMs.
+  Counted from the database, the M5 to M9 straps and their vias cover the array as densely as the rest of the core, so the cause is not yet known.
 
 Results
 -------
@@ -216,3 +218,4 @@ Not run
 
 * No ECO on the routed database, so the setup, hold, slew and port-buffer misses stand as routed.
 * The IR drop was not traced to its cause.
+* The grant loop's bound and the clock balance of r11 were not in this run.
