@@ -22,6 +22,7 @@ Of the project's own checks, the clock tree and the grant loop miss their target
 The final revision is not started.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
+`make views` built the hand-off views from r10's final database, and `make ci` passed on a fresh clone of f6004ad (6 passed, 0 failed, 14 minutes on 4 threads).
 
 Figures come from run r10, built from commit dd21b1d (`make`, `NUM_CORES=8`), and from the benches and sign-off function checks on the frozen RTL.
 
