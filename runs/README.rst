@@ -146,8 +146,21 @@ r09 stopped in detailed routing, so its WNS, TNS and hold are the flow's at glob
      - 8,035
      - 46.6 %
      - 2.6 %
+   * - r11
+     - r10's placement; clock balance, SRAM clock buffers moved, loop bound after the tree
+     - GDS
+     - -35.6
+     - -389.6
+     - -23.7
+     - -35.6
+     - 0
+     - 8
+     - 8,011
+     - 46.5 %
+     - 2.8 % (global route)
 
 r02 ran on the first RTL drop, r01 and r03 on the revised lane issue window, r04 and r05 also on the revised command decoder and pass sequencer, r06 also on the revised write queue and pass sequencer, r07 also on the issue pointer that the grant selects, and r08 on the RTL of the trial netlist with a reorder depth of 6.
 r09 started from r08's placed database.
 r10 was built by ``make`` from synthesis; its WNS, TNS, hold and grant loop are read on the routed layout with the extracted SPEF, one corner a session (setup and loop at SS, hold at FF), and its DRC count is the detailed router's final count.
 Its area, utilization and SLVT share are the layout figures of ``6_final.odb``.
+r11 started from r10's placed database and is read the same way; r10 stays the reference run.

@@ -50,7 +50,7 @@ Open:
 - Setup at SS: the grant loop misses by 30.5 ps on the routed layout. The lanes' request registers (SDFHx1) drive up to 22 fF of routed wire to the far arbiters, and they are clocked about 80 ps after the lane registers that capture the grant. An ECO on the routed database is the next step; it has not been written.
 - Hold at FF: 39 endpoints miss by up to 10 ps, mostly scan inputs, which are repaired to a 5 ps margin before routing; for the same ECO.
 - Slew: 61 pins over 320 ps at SS (worst 351 ps), and four scan ports without a port buffer; for the same ECO.
-- Clock tree: 408.9 ps of insertion and 102.3 ps of skew at SS. The builder pads the ungated registers' branch with seven delay buffers, and the SRAM taps of banks 14 and 15 sit on long wires. Run r11 (same placement, fewer delay buffers, SRAM buffers halfway up the tap wires) is routing and has not been judged on a routed layout.
+- Clock tree: 408.9 ps of insertion and 102.3 ps of skew at SS. The builder pads the ungated registers' branch with delay buffers, and the gated branches alone spread from 333 to 409 ps. Run r11 (same placement, one delay buffer fewer, SRAM clock buffers halfway up their tap wires, loop bound after the tree) was better on the tree database but worse once routed (429.1 / 129.3 ps, setup -35.6 ps), because the moved SRAM buffers lengthened tap nets that also feed leaf buffers; its record gives the next step. The flow in the repository is r11's, and r10 stays the reference.
 - Port register skew: 23 of 1,941 port registers lie more than 45.5 ps from the mean clock arrival at SS.
 - IR drop: 10.9% on VDD and 8.5% on VSS, worst at the south-row SRAMs; the cause has not been traced yet.
 - Routing: 8 M4 spacing markers, one at the first read data pin of each south-row SRAM, which lies 0.048 um from the abutting north-row SRAM. The array needs a small gap between its rows, which changes the macro placement before the final revision copies it.
