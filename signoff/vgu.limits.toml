@@ -76,3 +76,7 @@ max = 80
 [[goal]]                            # eight written and eight gathered in one cycle
 figure = "bench_peak_elements_per_cycle"
 min = 16
+
+[[goal]]                            # outline fixed at RTL freeze: 237.168 x 131.760 um, 1.8:1
+figure = "die_area_um2"
+max = 31249.3
