@@ -5,6 +5,11 @@ set ::clock_tree_built 1
 source $::env(VGU_FLOW_SDC)
 source $::env(VGU_ROOT)/flow/clock_sinks.tcl
 source $::env(VGU_FLOW_SDC)
+
+# SCAN CHAINS BY CLOCK NET
+set ::vgu_scan_order clock
+source $::env(VGU_ROOT)/flow/scan_stitch.tcl
+
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
@@ -30,27 +35,21 @@ foreach pin $scan_inputs {
 utl::info FLW 964 "hold slack of [llength $scan_inputs] scan inputs by 5 ps bin: [lsort -integer -stride 2 -index 0 $histogram]"
 
 # GRANT LOOP BOUND
-# As in placement, the grant loop is held to VGU_GRANT_MARGIN less than the clock allows while setup
-# is repaired, because the final revision adds about 110 ps to it. The loop is not reported here:
-# with scan_mode free to select the clock, a search from the request registers does not return.
-set requests [get_cells {g_lane*lane_issue/request_bank*}]
-set loop_ends [get_pins {g_bank*sram/macro/addr_in* g_bank*sram/macro/ce_in}]
-foreach pin [all_registers -data_pins] {
-  if {[string match {g_lane*lane_issue/*} [get_full_name $pin]]} { lappend loop_ends $pin }
-}
-set period [get_property [get_clocks clk] period]
-set_max_delay [expr {$period - 27 - $::env(VGU_GRANT_MARGIN)}] -from $requests -to $loop_ends
+source $::env(VGU_ROOT)/flow/grant_loop.tcl
+placement_wires
+estimate_parasitics -placement
+grant_loop_bound
 
 # REPAIR
 # Setup, and hold at both corners with the functional margin, the SRAM inputs' 50 ps among them.
-# The scan inputs are left out of this pass by a hold exception. Both exceptions are removed right
-# after it, so that they live only in this session.
+# The scan inputs are left out of this pass by a hold exception, and are repaired after it to the
+# smaller margin, still under the loop bound.
 set_false_path -hold -to $scan_inputs
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(VGU_HOLD_MARGIN) \
   -repair_tns $::env(TNS_END_PERCENT) -verbose
 unset_path_exceptions -hold -to $scan_inputs
-unset_path_exceptions -from $requests -to $loop_ends
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+grant_loop_release
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

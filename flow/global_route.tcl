@@ -1,3 +1,6 @@
+# GRANT LOOP BOUND
+grant_loop_release
+
 # SUPPLIES
 # Buffers that repair added during global routing have no supply nets until they are connected here.
 global_connect

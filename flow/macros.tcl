@@ -20,7 +20,9 @@ if {[dict size $banks] != 16} {
 
 # ARRAY
 # Two rows of eight columns, flush with the south and east core edges, so that no sliver of rows is
-# left beside the array and the west strip takes what remains. Columns pair up with their
+# left beside the array and the west strip takes what remains. The rows stand VGU_SRAM_ROW_GAP apart:
+# abutted, the south row's first read data pin lay 0.048 um from the north row and broke M4 spacing
+# (r10). The two rows' halos cover the gap, so no cell row is left in it. Columns pair up with their
 # pins facing a common channel: the west column of a pair is mirrored. Pairs abut on their pinless
 # edges. Bank c is in the north row of column c, bank c + 8 in the south row.
 set width 16.72
@@ -35,7 +37,7 @@ set west [expr {floor(($east - $array_width) / 0.054) * 0.054}]
 dict for {bank inst} $banks {
   set column [expr {$bank % 8}]
   set x [expr {$west + ($column / 2)*$pair + ($column % 2)*($width + $channel)}]
-  set y [expr {$bank < 8 ? $south + $height : $south}]
+  set y [expr {$bank < 8 ? $south + $height + $::env(VGU_SRAM_ROW_GAP) : $south}]
   set orient [expr {$column % 2 ? "R0" : "MY"}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM

@@ -5,3 +5,8 @@
 set_global_routing_layer_adjustment M2 0.55
 set_global_routing_layer_adjustment M3 0.45
 set_global_routing_layer_adjustment M4-M7 0.25
+
+# GRANT LOOP BOUND
+# The repairs at global route work under the loop bound too. It is released in POST_GLOBAL_ROUTE_TCL.
+source $::env(VGU_ROOT)/flow/grant_loop.tcl
+grant_loop_bound

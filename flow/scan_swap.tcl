@@ -9,10 +9,13 @@ if {$scan_enable eq "NULL"} {
   [$block findBTerm scan_en] connect $scan_enable
 }
 
+# The lanes' request registers drive the arbiters across the array. As SDFHx1 they drove 22 fF of
+# routed wire at 219 ps of slew on the grant loop (r10), so they start at the strongest drive.
 set swapped 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive flavour]} continue
+  if {[regexp {lane_issue/request_(bank|word)\\?\[} [$inst getName]]} { set drive 4 }
   set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
   set name [$inst getName]
   set nets {}

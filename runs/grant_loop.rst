@@ -28,3 +28,53 @@ The loop is short of the target because its request registers are clocked about 
      - 100.1
      - 395.1 / 319.0 / 280.3
      - r09
+   * - base
+     - global route
+     - 62.8
+     - 414.2 / n.a. / n.a. (tree database)
+     - r10
+   * - base
+     - routed, extracted
+     - -30.5
+     - 408.9 / 331.9 / 293.2
+     - r10
+   * - base
+     - global route
+     - 75.8
+     - 400.1 / n.a. / n.a. (tree database)
+     - r11
+   * - base
+     - routed, extracted
+     - -35.6
+     - 429.1 / 352.2 / n.a.
+     - r11
+
+Wire model
+----------
+
+The loop read +145 ps after placement and -30.5 ps routed in r10.
+We compared the wire capacitance that each stage's estimate gives the loop's nets (the request registers' outputs and the inverters after them, 254 nets with over 0.5 fF) with the extracted SPEF of r10's routed layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - estimate
+     - total wire capacitance (fF)
+     - extracted over estimate, total
+     - median over the nets
+   * - placement (``estimate_parasitics -placement``)
+     - 1,066.9
+     - 1.22
+     - 1.10
+   * - global route (``estimate_parasitics -global_routing``)
+     - 1,236.7
+     - 1.05
+     - 1.01
+   * - extracted (``6_final.spef``)
+     - 1,302.5
+     - 1.00
+     - 1.00
+
+The longest request nets are undercounted most, by up to a factor of two (lane 3's ``_0149_``: 8.6 fF estimated at placement, 21.0 fF extracted), because routing detours round the array.
+From r12 on, the repairs at placement and after the tree scale the signal wire model by 1.22 (``VGU_PLACE_WIRE_SCALE``), and global route keeps its own estimate, which is within 5% of the extraction.
+

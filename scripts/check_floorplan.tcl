@@ -69,7 +69,7 @@ dict for {bank inst} $banks {
   set box [$inst getBBox]
   set column [expr {$bank % 8}]
   set x [expr {$west + ($column / 2) * (2 * $width + $channel) + ($column % 2) * ($width + $channel)}]
-  set y [expr {[um [$core yMin]] + ($bank < 8 ? $height : 0)}]
+  set y [expr {[um [$core yMin]] + ($bank < 8 ? $height + $::env(VGU_SRAM_ROW_GAP) : 0)}]
   set orient [expr {$column % 2 ? "R0" : "MY"}]
   set ok [expr {abs([um [$box xMin]] - $x) < 0.06 && abs([um [$box yMin]] - $y) < 0.001 && [$inst getOrient] eq $orient
                 && [$box xMin] % $grid == 0 && [$box yMin] % $grid == 0 && [$inst getPlacementStatus] in {FIRM LOCKED}}]
