@@ -1,7 +1,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 BUILD     ?= build/vgu
-RTL       ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_JSON ?= design.json
+RTL       ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 SHELL       := /usr/bin/env bash
 .SHELLFLAGS := -o pipefail -ec
@@ -24,6 +25,7 @@ RESULTS   := $(BUILD_DIR)/results
 ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   VGU_ROOT=$(CURDIR) VGU_BUILD=$(BUILD_DIR) VGU_RTL="$(RTL)" \
+  VGU_REVISION=$(VGU_REVISION) VGU_BASE_FLOORPLAN=$(VGU_BASE_FLOORPLAN) \
   WORK_HOME=$(BUILD_DIR) RESULTS_DIR=$(RESULTS) LOG_DIR=$(BUILD_DIR)/logs \
   REPORTS_DIR=$(BUILD_DIR)/reports OBJECTS_DIR=$(BUILD_DIR)/objects \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
@@ -33,6 +35,7 @@ run = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
 
 .PHONY: ci move-macro all synth floorplan global-place place ci-place check-floorplan report-place placement-map run-tcl outline clean FORCE
 .PHONY: cts grt route final gds check-clock check-clock-bad report-route clock-map routed-map signoff
+.PHONY: final-source compare-revisions compare-revisions-bad signoff-revision
 all: place
 
 synth:        $(STAMPS)/synth.done
@@ -60,14 +63,16 @@ $(STAMPS)/synth.key: KEY = sha256sum $(RTL) constraints/vgu_flow.sdc; \
   echo "$(DONT_USE) | $(SYNTH_DONT_USE) | $(FLOW_HOME)"
 $(STAMPS)/floorplan.key: KEY = cat $(STAMPS)/synth.done; \
   sha256sum flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl; \
+  $(if $(filter final,$(VGU_REVISION)),sha256sum flow/base_floorplan.tcl flow/base_macros.tcl $(VGU_BASE_FLOORPLAN);) \
   $(call section,FLOORPLAN)
 $(STAMPS)/global_place.key: KEY = cat $(STAMPS)/floorplan.done; \
   sha256sum flow/global_place.tcl flow/scan_stitch.tcl; $(call section,PLACEMENT)
-$(STAMPS)/place.key: KEY = cat $(STAMPS)/global_place.done; sha256sum flow/repair_place.tcl flow/detail_place.tcl; \
+$(STAMPS)/place.key: KEY = cat $(STAMPS)/global_place.done; sha256sum flow/repair_place.tcl flow/detail_place.tcl flow/grant_loop.tcl; \
   $(call section,PLACEMENT)
 $(STAMPS)/cts.key: KEY = cat $(STAMPS)/place.done; \
-  sha256sum flow/clock_trunk.tcl flow/clock_sinks.tcl flow/clock_repair.tcl constraints/vgu_flow.sdc; $(call section,CLOCK TREE AND REPAIR)
-$(STAMPS)/grt.key: KEY = cat $(STAMPS)/cts.done; sha256sum flow/route_layers.tcl flow/global_route.tcl; \
+  sha256sum flow/clock_trunk.tcl flow/clock_sinks.tcl flow/clock_repair.tcl flow/scan_stitch.tcl flow/grant_loop.tcl \
+    constraints/vgu_flow.sdc; $(call section,CLOCK TREE AND REPAIR)
+$(STAMPS)/grt.key: KEY = cat $(STAMPS)/cts.done; sha256sum flow/route_layers.tcl flow/global_route.tcl flow/grant_loop.tcl; \
   $(call section,ROUTING)
 $(STAMPS)/route.key: KEY = cat $(STAMPS)/grt.done; sha256sum flow/detail_route.tcl; $(call section,ROUTING)
 $(STAMPS)/final.key: KEY = cat $(STAMPS)/route.done; sha256sum flow/final_rc.tcl flow/final_timing.tcl; \
@@ -79,7 +84,11 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.key
 	cp $< $@
 
 $(STAMPS)/floorplan.done: $(STAMPS)/synth.done $(STAMPS)/floorplan.key
+ifeq ($(VGU_REVISION),final)
+	$(call run,flow/base_floorplan.tcl,2_0_base_floorplan)
+else
 	$(call run,flow/outline.tcl,2_0_outline)
+endif
 	$(ORFS) do-floorplan
 	cp $(STAMPS)/floorplan.key $@
 
@@ -190,14 +199,73 @@ clean:
 FORCE:
 
 # SIGNOFF
-# Everything through the GDS, then the sign-off run and the own checks on the final database.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
-signoff: $(STAMPS)/final.done
+# One revision: everything through the GDS, the sign-off run, and the own checks and the clock check
+# on the final database. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_CONFIG ?= signoff/vgu.toml
+SIGNOFF_OUT    ?= build/signoff/full
+
+signoff-revision: $(STAMPS)/final.done
 	@status=0; \
-	signoff run signoff/vgu.toml --out build/signoff/full -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks OWN_DB=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-clock CLOCK_DB=$(RESULTS)/6_final.odb || status=1; \
 	exit $$status
+
+# Both revisions, and the comparison of their floorplans
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-revision || status=1; \
+	$(MAKE) --no-print-directory final-signoff-revision || status=1; \
+	$(MAKE) --no-print-directory compare-revisions || status=1; \
+	$(MAKE) --no-print-directory compare-revisions-bad || status=1; \
+	exit $$status
+
+# FINAL REVISION
+# The final revision is the base's RTL, model and testbench with the patches in eco/ applied to a copy
+# under FINAL. Its layout is built with the base's flow in FINAL/vgu, starting from the base's
+# floorplan database, and signed off with signoff/vgu_final.toml.
+FINAL          := build/final
+FINAL_DIR      := $(abspath $(FINAL))
+ECO_PATCHES    := $(sort $(wildcard eco/*.patch))
+BASE_SOURCES    = $(RTL) design.json $(sort $(wildcard model/*.sv model/*/* tb/*.sv))
+FINAL_MAKE      = $(MAKE) --no-print-directory BUILD=$(FINAL)/vgu VGU_REVISION=final \
+  VGU_BASE_FLOORPLAN=$(RESULTS)/2_floorplan.odb DESIGN_JSON=$(FINAL)/design.json \
+  SIGNOFF_CONFIG=signoff/vgu_final.toml SIGNOFF_OUT=build/signoff/final OWN=$(FINAL)/own
+
+$(FINAL_DIR)/source.key: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_PATCHES) $(BASE_SOURCES) | sha256sum | cut -c1-64 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "final revision sources changed"; fi
+
+$(FINAL_DIR)/source.done: $(FINAL_DIR)/source.key
+	rm -rf $(FINAL_DIR)/src
+	mkdir -p $(FINAL_DIR)/src
+	cp -r rtl model tb design.json $(FINAL_DIR)/src/
+	for patch in $(ECO_PATCHES); do patch -d $(FINAL_DIR)/src -p1 --no-backup-if-mismatch < $$patch; done
+	python3 scripts/final_design.py $(FINAL_DIR)/src/design.json $(FINAL)/src > $(FINAL_DIR)/design.json
+	cp $< $@
+
+final-source: $(FINAL_DIR)/source.done
+
+# make final-TARGET runs TARGET of this Makefile for the final revision (final-place, final-final ...).
+final-%: $(FINAL_DIR)/source.done $(STAMPS)/floorplan.done
+	$(FINAL_MAKE) $*
+
+# The two revisions' floorplans: die, core, pins and SRAMs must be identical.
+compare-revisions:
+	VGU_COMPARE_BASE=$(RESULTS)/6_final.odb VGU_COMPARE_FINAL=$(FINAL)/vgu/results/6_final.odb \
+	  openroad -no_init -no_splash -exit scripts/compare_revisions.tcl
+
+# A copy of the base with one SRAM and one pin moved must fail the comparison.
+compare-revisions-bad:
+	mkdir -p $(BUILD_DIR)/cases
+	VGU_CASE_SOURCE=$(RESULTS)/6_final.odb VGU_CASE_DB=$(BUILD_DIR)/cases/moved_sram_and_pin.odb \
+	  openroad -no_init -no_splash -exit tests/cases/moved_sram_and_pin.tcl
+	@if VGU_COMPARE_BASE=$(RESULTS)/6_final.odb VGU_COMPARE_FINAL=$(BUILD_DIR)/cases/moved_sram_and_pin.odb \
+	  openroad -no_init -no_splash -exit scripts/compare_revisions.tcl > $(BUILD_DIR)/compare_bad.log 2>&1; then \
+	  cat $(BUILD_DIR)/compare_bad.log; echo "the revision compare passed a bad input"; exit 1; fi
+	@cat $(BUILD_DIR)/compare_bad.log
+	@grep -q 'COMPARE FAIL: 4 differences' $(BUILD_DIR)/compare_bad.log
 
 # MODEL
 -include model/murphi/model.mk

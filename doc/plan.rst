@@ -210,7 +210,8 @@ To keep it short, each window entry's eligibility (its gather owns the half and 
 The arbiter then only masks its requests with the fill, rotates them and picks one, and the window chooses between two precomputed next requests with the grant.
 
 At SS the cycle is 909 ps, less 27 ps of setup uncertainty and 5% derates.
-The final revision adds a word comparison and an 8-term AND-OR after the winner, about 110 ps at SS in LVT, so the base must close the loop with at least 120 ps of setup slack at SS after placement.
+The final revision adds an AND-OR after the winner, about 80 ps at SS (see Final revision).
+The base's target is 120 ps of setup slack on the loop at SS on the routed layout, which leaves the final revision 40 ps for its own placement and routing.
 Cells on the loop may use SLVT.
 
 Read path
@@ -264,17 +265,28 @@ Macro array
 
 * The 16 SRAMs form a 2 x 8 array flush with the south and east core edges. The rest of the width, about 39 um, is the west strip.
 * Column ``c`` holds bank ``c`` (half 0) in the north row and bank ``c + 8`` (half 1) below it.
-* Columns pair up with their pins facing a shared channel of about 12 um (the west column mirrored, the east column unmirrored). The four 2 x 2 blocks abut on their pinless edges, so the array is 8 x 16.72 + 4 x 12 = 181.8 um wide and 43.2 um high.
+* Columns pair up with their pins facing a shared channel of about 12 um (the west column mirrored, the east column unmirrored). The four 2 x 2 blocks abut on their pinless edges, so the array is 8 x 16.72 + 4 x 12 = 181.8 um wide.
+* The two rows stand 4.32 um apart (two SRAM pin pitches), so the array is 47.52 um high. Abutted, as up to r11, the south row's first read data pin lay 0.048 um from the north row's edge and broke M4 spacing at every south SRAM (8 markers in r10). The 2 um halos of both rows cover the gap, so no cell row is left in it.
 * The array is not set 8 um in from the east edge, as a first sketch had it, because rows under 14 um beside a macro get no well taps.
 * The channels hold the address and write registers, hold buffers and the arbiters' outputs.
 * The crossbar and rotator wires cross the array on M5 to M7. The SRAMs block M1 to M4 only.
 
+Macro and pin placement are final once the first routed run with the row gap is clean at the SRAM pins, because the final revision keeps them.
+The final revision starts from the base's floorplan database, so every macro place and orientation, every pin and the grid are taken from it, not made again.
+
 Logic
 ~~~~~
 
-* The 16 arbiters and the eight issue windows sit in a band just above the array, so the grant loop runs mostly sideways.
-* The reorder buffers and port registers of lane ``l`` sit above that band, under lane ``l``'s pins.
-* The command decoder, pass sequencer and reset registers sit in the west strip, beside their pins.
+The first plan put the 16 arbiters and the eight issue windows in one band just above the array, and each lane's reorder buffer and port registers above that band, under the lane's pins.
+The placements of r04 to r10 do not follow it: the issue windows spread over the upper two thirds of the core, and the reorder buffers sit down by the array, next to the crossbar outputs that feed them.
+The one region guide that was tried (r05, over the west strip) failed legalization for a reason that a guide for the windows would share: the global placer put 31 cells that were not in the region's group (port buffers of the west pins, the clock mux, wire buffers) inside it, farther than the legalizer's 500-site reach from its edge.
+We keep the timing-driven placement and change the plan, for these reasons from the paths:
+
+* The grant loop's routed paths (r10) lose their slack in the request register's drive and in clock skew between lanes, not in the distance from a window to its arbiter. A window placed in a band above the array would lengthen the lanes' index paths from the north pins by the same distance.
+* The read path, SRAM to crossbar to reorder slot, is the other long path (about 500 ps of budget). The placer puts the reorder buffers next to the crossbar, which shortens it.
+* The port budgets count from the mean clock arrival, so a port register may sit away from its pin as long as its clock arrives near the mean.
+
+The command decoder, pass sequencer and reset registers sit in the west strip, beside their pins.
 
 Pins
 ~~~~
@@ -338,7 +350,9 @@ Shift mode needs a reset before functional use.
 Scan
 ~~~~
 
-Scan is full mux-D scan with 16 chains balanced within one flop, stitched by placement.
+Scan is full mux-D scan with 16 chains balanced within one flop.
+The chains are first stitched by placement, after global placement, and stitched again once the clock tree is built, so that the flops of one clock net follow each other in a chain.
+Every scan port has a buffer of its own beside its pin.
 The SRAMs are not scanned.
 Modes are func (``scan_mode`` and ``scan_en`` low) and shift (both high, ``rst_n`` held high).
 
@@ -351,14 +365,195 @@ Power
 
 The grid has M1 and M2 rails, M5 and M6 straps, and block supply pins on M8 and M9, which the core's grid feeds from above.
 M6 and M8 both run horizontally in ASAP7, so sparse M7 straps (0.544 um wide at a 21.6 um pitch) join them.
-The SRAMs' supply pins on M4 join the M5 straps.
+M8 runs at the M6 pitch of 5.4 um (1.6 um wide), so that every bump on an M9 strap lies within about 2 um of an M8 strap of its own net.
+Over each SRAM the grid is denser: M5 straps at 2.7 um take the SRAM's M4 supply pins, and M7 straps at 5.4 um stacked on them carry the bank's current from M6 up to M8.
+
+We traced r10's drop (10.9% on VDD at bank 12) from the bump cluster above bank 12 down to the SRAM pins with the sign-off tool's per-segment currents.
+73% of it was on M9: with M8 straps 21.6 um apart only one of the three bump points of a cluster reached an M8 strap, and the current then ran 20 um along the 1.6 um M9 strap (0.4 ohm a square) to the M8 strap over the south row.
+Most of the rest was on the 0.288 um M6 straps and single V5 cuts over the bank.
+On r10's layout with the new grid drawn over it, the sign-off IR check read 2.73% on VDD and 2.67% on VSS.
+The bump model (43.2 um by 43.9 um, three points on an M9 strap for each bump) is the chip's and was not changed.
 Static IR drop must stay within 3% of the supply on each rail, analysed with 3 mW in each SRAM.
 SLVT cells must stay at or below 25% of the cells.
 
 Final revision
 --------------
 
-Same-word coalescing grants, in one cycle, every lane whose request names the word of the winning lane, and the bank's data goes to all of them.
-The read crossbar keeps its datapath, because each lane's select already follows its own grant.
-About 8% more logic is added, in the arbiters and their lane masks.
-The final revision is built from a patch on a copy of the frozen base RTL, in the base outline with identical pins, macros and grid, and it has its own sign-off configuration with the same limits.
+The final revision adds same-word coalescing.
+Every lane whose request names the bank and word of the winning lane is granted in the same cycle, and the bank's one read goes to all of them.
+Its behaviour at the ports and request registers is specified in the final revision section of the VGU interface document.
+It is built from a patch on a copy of the frozen base RTL, in the base outline, with the base's macro and pin placement, power grid and clock structure, and it has its own sign-off configuration with the same limits.
+The patch changes ``vgu_lane_issue``, ``vgu_bank_arbiter`` and ``vgu`` and adds one module, ``vgu_request_match``.
+The read crossbar and the reorder buffers are not changed.
+
+Comparison a cycle ahead
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base was planned with 110 ps of the grant loop kept for a word comparison and an AND-OR after the winner.
+The routed base has no such reserve, since its loop is at -30.5 ps at SS (r10).
+We therefore take the comparison off the loop and make it a cycle ahead, as the eligibility is.
+
+Each window prepares both of its possible next requests before the grant arrives (``won_bank``, ``won_word`` and ``lost_bank``, ``lost_word``), and the grant only selects one of them into the request registers.
+We compare these candidates between lanes in the same cycle, register the result for each combination of the two lanes' grants, and let the registered grants pick one at the start of the next cycle:
+
+* Each lane gives ``vgu_request_match`` two keys, ``won_key`` and ``lost_key``. A key is a valid bit, the bank number (half and bank, 4 bits) and the word (7 bits), taken from the same choices as ``won_bank`` and ``won_word``. The keys are taken ahead of the reset clear of the choices, so that the reset fan-out stays off the comparators.
+* For each of the 28 pairs of lanes ``w < l``, four comparators match won against won, won against lost, lost against won and lost against lost. A match needs both keys valid and all 11 bits equal. The four results are registered in ``pair_match``.
+* ``lane_granted`` registers each lane's ``lane_grant``, at the same edge as the request registers that the grant selects.
+* In the next cycle ``same_request[w][l]`` is the entry of ``pair_match`` that ``lane_granted[w]`` and ``lane_granted[l]`` pick.
+* Arbiter ``b`` keeps the base's winner, pointer and SRAM drive. Only its grant output changes: lane ``l`` is granted when it is the winner, or when some other lane ``w`` is the winner and ``same_request[w][l]`` is high.
+
+One matrix serves all 16 banks.
+A lane requests one bank at a time and the match includes the bank, so the row of a bank's winner in the matrix is that bank's lane mask, and no mask is stored per bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - bits
+     - kind
+     - content
+   * - ``pair_match``
+     - 28 x 4
+     - register, cleared by reset
+     - the four candidate matches of each lane pair
+   * - ``lane_granted``
+     - 8
+     - register, cleared by reset
+     - ``lane_grant`` of the cycle before
+   * - ``same_request``
+     - 28
+     - combinational, from registers
+     - the two lanes' requests are valid and name the same bank and word
+   * - ``grant[b]``
+     - 16 x 8
+     - combinational, in the loop
+     - the lanes granted at bank ``b``, the bank's lane mask
+
+``same_request[w][l]`` must equal the comparison of the registered requests (``request_valid``, ``request_bank`` and ``request_word`` of both lanes) in every cycle, reset included.
+The final revision's testbench must assert this, and ``grant[b]`` against the rule of the interface document, so that a wrong pick of ``pair_match`` is caught at the registers and not only as a late result.
+
+Crossbar with the lane masks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The crossbar keeps the base's datapath and control.
+Each lane loads its ``read_select`` with its own request's bank in every cycle and its ``read_slot`` with its own grant, so after a coalesced grant at bank ``b`` every granted lane holds select bit ``b`` and a slot.
+In stage M the AND-OR of each of those lanes then passes bank ``b``'s read data into its own reorder slot.
+The registered lane mask of bank ``b`` is thus already held in the lanes' select registers (lane ``l`` is in it when ``read_select[l][b]`` is set and ``read_slot[l]`` is not zero), and no mask register is added to the crossbar.
+Every bank's read data already drives the AND-OR of all eight lanes in the base, so a broadcast adds no load and the read path keeps its budget of about 500 ps.
+
+Placement
+~~~~~~~~~
+
+* The comparators, ``pair_match`` and the select of the pair ``w``, ``l`` are left to the timing-driven placer, which is expected to put them between the two windows whose keys they take. No region is set, for the reason given under Logic.
+* Each ``same_request`` net goes to all 16 arbiters, with two AND-OR inputs in each.
+* The grant AND-OR of each arbiter sits with its winner logic.
+* The macro array, pins, power grid and clock structure are the base's, taken from its floorplan database. The floorplan comparison of the two revisions checks the pins and macros.
+* The 120 new registers are ungated. They join the ungated register tree and the 16 scan chains.
+
+Grant loop with coalescing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the loop the final revision adds only the grant's AND-OR after the winner.
+The flow excludes the ``xp`` cells, so this is an AOI22 over two products and one more four-input level in the OR of a lane's grants over the banks, which grows from 16 to 64 inputs.
+The SLVT tables at SS give about 28 ps for the AOI22x1 and 42 ps for the AND4x1 (40 ps input slew, 3 fF).
+The winner also drives seven more gate inputs, about 10 ps.
+We budget 80 ps.
+
+The SRAM address and chip enable still come from the winner alone, so the loop's paths to the SRAM pins do not change.
+Every path through a grant output gets the 80 ps, from the request registers and from the fill's row register (``bank_write``) alike.
+``same_request`` reaches the AND-OR about 230 ps after the clock (a register, the select and the wire along the arbiters), while the winner of r10's worst loop path arrives 404 ps after its clock, so the matrix is not on the loop's critical path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grant loop at SS, routed
+     - ps
+   * - base, r10
+     - -30.5
+   * - added by coalescing
+     - -80
+   * - final revision on r10's implementation
+     - about -110
+   * - request register with the drive for its routed load (r10: SDFHx1, 154 ps clock to output into 22 fF)
+     - about +75
+   * - launching register clocked with the capturing one (r10: 79 ps later)
+     - up to +79
+
+This is the reserve that the base's grant loop must keep (see Grant loop under Budgets), and the two causes that r10 found are worth about 150 ps.
+The final revision's own build repairs its loop against the full period (``VGU_GRANT_MARGIN`` of 0), since nothing is added after it.
+
+Pair match path
+~~~~~~~~~~~~~~~
+
+The comparators add one path that is not in the loop, from the window's choice logic through the candidate keys to ``pair_match``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step at SS
+     - ps
+   * - clock to the candidate keys
+     - 680
+   * - wire to the pair's comparators, up to about 100 um, buffered
+     - 45
+   * - XNOR2, then two AND levels over 13 inputs
+     - 110
+   * - setup
+     - 25
+   * - uncertainty
+     - 27
+   * - total, of 909
+     - 887
+
+On r10 the candidates reach the request registers' select 700 to 760 ps after the launching clock (``won_word`` at 1,086 to 1,145 ps, launched at 389 ps), and the launching registers (``oldest_slot`` in the reorder buffers) are clocked 81 ps after the capturing ones.
+The base only needed this logic to meet the select, with 7 to 25 ps to spare, so it was left in LVT and RVT.
+To meet the table, the final revision's repair must take 20 to 80 ps off it with balanced clocks, or 100 to 160 ps with r10's clocks, by SLVT and sizing over its twelve or so levels.
+The worst ``lost_word`` path of r10 starts at the reset register and crosses its fan-out tree (500 to 890 ps); since the keys are taken ahead of the reset clear and ``pair_match`` is cleared by the reset itself, that path does not reach the comparators.
+
+Area
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - logic
+     - count
+     - cells
+     - area (um2)
+   * - comparators, 11 XNOR2x1 and an AND tree each
+     - 112
+     - 1,800
+     - 270
+   * - ``pair_match`` and ``lane_granted``, scan flops
+     - 120
+     - 120
+     - 45
+   * - selects of ``pair_match``
+     - 28
+     - 90
+     - 10
+   * - grant AND-OR, per arbiter and lane
+     - 128
+     - 640
+     - 85
+   * - bank numbers of the candidate keys
+     - 8 x 8 bits
+     - 200
+     - 30
+   * - buffers on the key and ``same_request`` nets, estimated
+     -
+     - 600
+     - 50
+   * - total
+     -
+     - 3,450
+     - 490
+
+The 490 um2 are 7% of the base's 6,911 um2, inside the 8% for which the outline was sized (7,463 um2, 45.0% with the SRAMs and taps).
+Routed, the base's 8,035 um2 (46.6%, r10) would become about 8,550 um2, about 48%.
+
+Fallbacks
+~~~~~~~~~
+
+* If the candidate keys cannot meet the pair match path, the registered requests are compared instead, in the grant cycle and in parallel with the round-robin pick. That needs 28 comparators in place of 112 and no ``pair_match``, but the comparison starts at the loop's own request registers and reaches the arbiters at about the same time as the winner, so the loop carries the later of the two before the AND-OR.
+* If the base's loop cannot reach 80 ps, each lane's coalesced grant can be computed the way the winner is, against a matrix of the lanes that would block it, formed at the start of the cycle from the pointer and ``same_request``. That adds no level to the loop but about 4,500 cells (about 600 um2) to the arbiters, beyond the 8% allowance.

@@ -29,14 +29,22 @@ export SYNTH_ARGS              = -noabc
 export ADDER_MAP_FILE          =
 
 # FLOORPLAN
-# Outline and SRAM array come from flow/outline.tcl and flow/macros.tcl.
+# Outline and SRAM array come from flow/outline.tcl and flow/macros.tcl. The final revision starts
+# from the base's floorplan database instead: its die, rows, tracks and pins as a DEF, and its SRAM
+# places.
+ifeq ($(VGU_REVISION),final)
+export FLOORPLAN_DEF       = $(VGU_BUILD)/base_floorplan.def
+export MACRO_PLACEMENT_TCL = $(VGU_ROOT)/flow/base_macros.tcl
+else
 -include $(VGU_BUILD)/outline.mk
-export PLACE_SITE          = asap7sc7p5t
 export FOOTPRINT_TCL       = $(VGU_ROOT)/flow/pins.tcl
-export POST_FLOORPLAN_TCL  = $(VGU_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(VGU_ROOT)/flow/macros.tcl
+endif
+export PLACE_SITE          = asap7sc7p5t
+export POST_FLOORPLAN_TCL  = $(VGU_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACE_HALO    = 2 2
 export VGU_SRAM_CHANNEL    = 12
+export VGU_SRAM_ROW_GAP    = 4.32
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
 export PDN_TCL             = $(VGU_ROOT)/flow/pdn.tcl
@@ -57,6 +65,9 @@ export PRE_DETAIL_PLACE_TCL     = $(VGU_ROOT)/flow/repair_place.tcl
 export POST_DETAIL_PLACE_TCL    = $(VGU_ROOT)/flow/detail_place.tcl
 export VGU_GRANT_MARGIN         = 120
 export VGU_SCAN_CHAINS          = 16
+export VGU_SCAN_PORT_BUFFER     = BUFx4f_ASAP7_75t_R
+# Extracted over placement-estimated wire capacitance of the grant loop's nets in r10
+export VGU_PLACE_WIRE_SCALE     = 1.22
 
 # CLOCK TREE AND REPAIR
 # Hold margins: 20 ps for functional paths after the tree, 5 ps for the scan inputs and for the
