@@ -5,6 +5,7 @@ The plan was reviewed before the RTL was written, by reading it against the requ
 Each row below is a fault that was shown with a failing case, the fix that the plan now carries, and the test or run that covers it.
 No requirement was eased.
 A second reading of the plan added three cases (S1 to S3), handled in the same way.
+A review of the final revision's part of the plan added five more (F1 to F5).
 
 Findings
 --------
@@ -88,3 +89,44 @@ Findings
      - medium
      - ``peak_elements_per_cycle`` is the average over at least 64 consecutive cycles in the middle of overlapped four-register conflict-free gathers.
      - bench ``workload``
+   * - F1
+     - The pair match path (candidate keys, 11-bit compare, ``pair_match``) was budgeted at 887 of 909 ps without derates. The 5% derate on the added wire and logic (about 8 ps) and on the clock branches below their split (about 27 ps) puts it at about -13 ps, and a bank number encoded from the one-hot ``won_bank`` or ``lost_bank`` adds two levels (about -60 ps).
+     - medium
+     - The path is budgeted with the derates, and the keys must arrive within 650 ps of the clock. Each window entry's bank number (``entry_upper``, ``entry_bank``) is selected in parallel with the one-hot bank, and the reset clear is one more input of the comparator's AND tree, so neither adds a level.
+     - the final revision's routed sign-off run (``slack`` at SS on the paths into ``pair_match``), and the assertion in ``vgu`` that ``same_request`` equals the compare of the request registers, in every bench run on the final RTL
+   * - F2
+     - The grant loop estimate left out the derates. With them the final revision keeps about 12.5 ps, not the 40 ps allowed, and the base's own estimate comes to about 96.5 ps against its 120 ps target.
+     - medium
+     - The loop is budgeted with the derates (84 ps for the AND-OR, 36 ps left to the final revision). The base's target stays at 120 ps routed at SS. The request registers of all lanes and ``lane_granted`` are clocked from one branch of the tree that splits close to the sinks.
+     - grant loop slack at SS in the base's next routed run (target 120 ps) and in the final revision's routed sign-off run (``slack``), both entered in the grant loop record
+   * - F3
+     - The interface said that same-word requests that do not share a grant are each served on their own, which is false for requests presented again. At bank ``b`` with the pointer at 2, lanes 1 (word 5), 3 (word 9) and 4 (word 5) request in cycle ``C`` and lane 3 wins. In ``C + 1`` lanes 1 and 4 present word 5 again, lane 4 wins and lane 1 joins.
+     - medium
+     - The interface states the rule for each cycle: two requests for one word share a grant in every cycle in which both are present and one of them wins, and in no other cycle. This case is its example.
+     - bench ``+test=coalesce_pair +coalescing``, with this case (pointer 2, lanes 1, 3 and 4) among its cases
+   * - F4
+     - The basis of the 46% outline target was not defined, and the plan's figures disagreed. With synthesized cells, scan flops, SRAMs and taps the base is at 43.2% and the final revision at 45.0%. Routed, the base is at 46.6% (r10) and the final revision is estimated at 48.3%. The plan said that the final revision lands just under 46%.
+     - medium
+     - The outline's utilization is defined on synthesized cells with scan, SRAMs and taps, where the final revision is at 45.0%. The routed figure is given as an expected one.
+     - the final revision's synthesis (cell area with scan against 7,463 um2) and the areas of its routed sign-off run (``placement``)
+   * - F5
+     - (a) The plan gave two figures for the coalescing reserve, 110 ps and 120 ps. (b) Each winner bit gains seven loads (about 10 ps), which also slow the SRAM address and enable paths. (c) ``pair_match`` exists only for ``w < l``, but the grant rule reads ``same_request[w][l]`` with ``w > l``. (d) The grant AND-OR was given as a lane OR grown from 16 to 64 inputs, not in the form that the arbiter builds. (e) r10's launching clock at 389 ps is over the 350 ps insertion limit.
+     - low
+     - (a) One reserve, the 120 ps target. (b) Stated, and the AND-OR branch is left unbuffered to keep a buffer off the loop. (c) For ``w > l``, ``same_request[w][l]`` is ``pair_match[l][w]`` picked with the two grant bits swapped, so the matrix is symmetric. (d) ``grant[b][l] = winner[b][l] | OR over w of (winner[b][w] & same_request[w][l])`` for the 16 x 8 grant bits, with the lane OR over the banks unchanged. (e) Noted. The final revision relies on the base's rebalanced tree.
+     - (b) the final revision's routed sign-off run (``slack`` at SS on the SRAM address and chip enable pins), (c) the ``same_request`` assertion, which compares all 28 pairs in both orders, in bench ``+test=coalesce_pair +coalescing``, (e) the clock check of the final revision at every corner (insertion delay at most 350 ps)
+
+Mutants left alive
+------------------
+
+The sign-off mutation run leaves mutant 101 alive: the load condition of ``reject_tag`` in ``vgu_command`` (``if (reject)``) stuck at 1.
+``reject_tag`` then copies ``packet_tag`` at every edge, and ``packet_tag`` copies ``seq_data[23:16]`` at every edge at which ``seq_ready`` was high.
+We add no test for it, because no report can differ:
+
+* A rejected packet transferred at edge ``T`` is decoded in the next cycle, so both designs load its tag into ``reject_tag`` at ``T + 1``, and ``reject_pending`` rises.
+* Let ``R`` be the edge that loads the rejection report, the first edge after ``T + 1`` that ends a cycle without a completion. ``reject_pending_next`` is high in the cycles that begin at edges ``T`` to ``R - 2``: ``reject`` in the first, then ``reject_pending`` together with the completion that holds the report back.
+* ``seq_ready`` is low in the cycle after a transfer and in the cycle after each of those, so it is low in the cycles that begin at ``T`` to ``R - 1``. ``packet_tag`` does not load at edges ``T + 1`` to ``R``, and the mutant's ``reject_tag`` keeps the rejected tag with it.
+* The report loaded at ``R`` therefore carries the same tag and status in both designs. A completion report takes its tag from the gather table and does not read ``reject_tag``.
+
+Only ``seq_done_data`` while ``seq_done_valid`` is low differs: the unit as built holds the last rejection there, and the mutant the tag field of the last packet decoded.
+The interface defines ``seq_done_data`` only as the report presented with ``seq_done_valid``, so a test could kill the mutant only by fixing a value that a sequencer never reads.
+The proof in the mutation run compares ``seq_done_data`` in every cycle and so cannot close it.

@@ -278,11 +278,11 @@ Ordering rules
    * - requests that meet
      - outcome
    * - several lanes on one bank in a cycle
-     - one is served a cycle, round-robin over the lanes; which one is free, results stay in index order at each lane
+     - one is served a cycle, in the order of service below; results stay in index order at each lane
    * - a source row and reads on one bank
      - the row is written first; the reads wait
    * - two lanes on one word
-     - both get the word's data; the order of service is free
+     - both get the word's data, each served as a request of its own
    * - a read of an element whose row is not written yet
      - it waits until the row is written, and never returns older data
    * - an index of a later gather on a half still owned by an earlier one
@@ -291,6 +291,51 @@ Ordering rules
      - the half is released only when its gather's last source row is written and every index of that gather has been served or found out of range; the next source goes into it only then
    * - an out-of-range index
      - it returns zero without a buffer read, in its place in the lane's order
+
+Order of service
+~~~~~~~~~~~~~~~~
+
+Each bank has a round-robin arbiter of its own.
+Among the lanes that request a bank in a cycle, it serves the first one after the lane it served last, counting upward from that lane and wrapping from 7 to 0.
+After reset lane 0 comes first at every bank.
+A source row owns all eight banks of its half in the cycle in which it is written, so no read is served there in that cycle and the round-robin position stays where it was.
+
+A lane requests one bank a cycle, for one of its waiting indices (accepted, with its row written, and not yet served).
+It requests:
+
+* after a grant, or after a cycle without a request, its oldest waiting index,
+* after a lost request, its next younger waiting index, where an index decoded at that edge counts as the youngest, or its oldest waiting index when none is younger, or the same index again when no other waits,
+* while its window is full (``REORDER_DEPTH`` indices between decode and the result register), only its oldest index not yet served.
+
+After a lost request the younger indices of a lane can therefore go ahead of the one that lost, which keeps the lane busy on other banks.
+The index that lost is then not requested in every cycle, and round-robin alone does not bound its wait.
+The full window ends that, since the lane then requests nothing but its oldest index.
+
+An index is requested in every cycle once it is the oldest unserved index of a full window, or the only index of its lane without a result.
+From then on, with ``k`` lanes (its own included) requesting its bank, it is served after at most ``k - 1`` grants of that bank to other lanes, because a lane that has been served comes after it in the round robin.
+In every such cycle the bank either grants or writes a row, so the index is served within ``k + w`` cycles of its first such request, where ``w`` is the number of rows written into its half meanwhile.
+Until it is served, only its own gather writes that half, so ``w`` is at most the rows of that gather still to come in the half.
+
+At the ports the bound reads as follows, with the terms in the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - meaning
+   * - ``e``
+     - first edge of a run of edges at which, after the transfers of the edge, the lane has either exactly one or at least ``REORDER_DEPTH + 1`` accepted indices without a result presented (one of them in the index register), and no result waiting in its result register
+   * - ``X``
+     - the oldest of those indices
+   * - ``s``
+     - the edge at which the row of ``X`` is written. Each write queue holds two elements, so row ``q`` is written by the edge at which any lane's element of row ``q + 2`` of its write stream is accepted.
+   * - ``g``
+     - the edge at which the GATHER packet of ``X`` is accepted
+   * - ``k``, ``w``
+     - as above, while ``X`` waits
+
+The result of ``X`` is presented by edge ``max(e + 1, s + 3, g + 4) + k + w + 2`` and can be transferred at the next edge.
+For an out-of-range ``X`` the term ``s + 3`` drops out and ``k`` is 1.
 
 Rules for the lanes
 ~~~~~~~~~~~~~~~~~~~
@@ -335,3 +380,118 @@ Scan
 In shift mode ``scan_mode`` and ``scan_en`` are high, ``rst_n`` is high, and ``scan_clk`` clocks every flip-flop.
 The SRAMs are not scanned.
 The unit must be reset after shift mode before functional use.
+
+Final revision
+--------------
+
+The final revision adds same-word coalescing.
+When several lanes request the same word of one bank in the same cycle, they are granted together, the bank is read once, and the word goes to each of them.
+The rest of this document holds for the final revision as written: the ports, the packets, the data layout, the results and their order, the rules for the lanes, the timing figures, the reset and scan.
+This section only adds the rule for shared grants and refines, through it, the ordering rule for two lanes on one word and the conditions of the timing figures.
+
+Requests and grants
+~~~~~~~~~~~~~~~~~~~
+
+Which lanes share a grant depends on the requests present in a cycle, so the rule is stated at the request registers.
+In each cycle every lane presents at most one request, for one of its indices, naming a bank (``request_bank``, one of the 16, so the half is part of it) and a word (``request_word``).
+A lane chooses the index that it requests as the order of service states, and a joined grant counts there as a grant.
+An index is presented only while its own gather owns the half and its word is below the half's watermark, and an out-of-range index is never presented.
+A half holds the source of one gather at a time, so two requests that name the same bank and word in one cycle ask for the same element of the same gather.
+
+The order of service picks one winner among the lanes that request a bank, as in the base.
+Below, the pointer ``p`` of a bank is the lane after its last winner, so lane 0 after reset.
+For bank ``b`` in each cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank ``b`` in the cycle
+     - lanes granted at ``b``
+     - SRAM access
+     - pointer at the next edge
+   * - written by a source row
+     - none
+     - the row write
+     - unchanged
+   * - not written, no request for it
+     - none
+     - none
+     - unchanged
+   * - not written, requested
+     - the winner ``w``, the first requesting lane in the order ``p``, ``p + 1``, ..., 7, 0, ..., ``p - 1``, and every other lane whose request names ``b`` and the winner's word
+     - one read of the winner's word
+     - ``(w + 1) mod 8``
+
+For the order of service only the winner counts as the lane served last.
+Lanes that join the winner do not move the pointer, and a lane that requests another word of the bank is not granted in that cycle.
+For example, with requests for bank ``b`` from lane 1 (word 5), lane 3 (word 9), lane 4 (word 5) and lane 6 (word 5), and no row write:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pointer
+     - winner
+     - lanes granted
+     - next pointer
+   * - 0 or 1
+     - 1
+     - 1, 4, 6
+     - 2
+   * - 2 or 3
+     - 3
+     - 3
+     - 4
+   * - 4
+     - 4
+     - 1, 4, 6
+     - 5
+   * - 5 or 6
+     - 6
+     - 1, 4, 6
+     - 7
+   * - 7
+     - 1
+     - 1, 4, 6
+     - 2
+
+This replaces the outcome for two lanes on one word in the ordering rules.
+The rule holds cycle by cycle.
+Two requests for the same bank and word share a grant in every cycle in which both are present and one of them wins the bank.
+In any other cycle no grant is shared between them.
+A request that loses can be presented again, so the same two requests may miss each other in one cycle and share a grant in the next.
+For example, with the pointer of bank ``b`` at 2 and requests for ``b`` from lane 1 (word 5), lane 3 (word 9) and lane 4 (word 5) in cycle ``C``, lane 3 wins alone and the pointer moves to 4.
+Lanes 1 and 4, with no other index waiting, present word 5 again in cycle ``C + 1``, where lane 4 wins and lane 1 joins its grant.
+
+The bound of the order of service holds as stated, with ``k - 1`` counting grants whose winner is another lane.
+A lane that joins a grant keeps its place in the round robin, but every winner ahead of a waiting index moves behind it, so no lane wins twice ahead of it, and the index can only be served earlier by joining.
+
+What a joined lane sees
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane that joins a grant sees exactly what the winner sees:
+
+* its index leaves the issue window at the edge of the grant, and counts for the release of the half and the completion of the gather like any granted index,
+* the word read at that edge is written into the lane's reorder slot at the next edge, and its result is presented from the edge after that at the earliest,
+* the result is the 64-bit slot of element ``i`` of its gather, in its place in the lane's index order.
+
+The requests of one lane never join each other, because a lane presents one request a cycle.
+A lane that sends the same index twice gets two results, from two grants.
+
+In the timing figures above, a request that meets on its bank only requests for its own word counts as meeting no other request.
+For example, when all eight lanes send the same in-range index at edge ``t``, with empty windows and under the conditions of the latency figure, every lane's result is presented from edge ``t + 4``.
+In the base the same case presents one lane's result a cycle, from ``t + 4`` to ``t + 11``.
+
+Gathers without shared words
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When no two lanes present requests for the same bank and word in the same cycle, every grant serves its winner alone and the final revision behaves as the base, cycle for cycle, at every port.
+This is the case whenever, within each gather, no in-range index value is sent by more than one lane.
+One lane may send a value more than once, and out-of-range values do not count.
+
+Source rows, watermarks and out-of-range indices
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A source row keeps its priority. In a cycle in which a row writes bank ``b``, no lane is granted at ``b``, joined or not, and the pointer stays. Under a fill at full rate the reads of that half wait for the end of the fill, as in the base.
+* Only the requests present in the grant cycle are joined. A lane that was blocked by a row write or lost the bank may present a younger index in the next cycle, and then it does not join a grant for the older one in that cycle.
+* Coalescing changes no eligibility. The word read is the winner's, which is the word of every joined request, and each of these was presented only because it is below the watermark. A lane whose request for that word becomes eligible later is granted on a later read of the same word.
+* An out-of-range index is never presented, never joins a grant and never moves a pointer. It returns zero in its place in the lane's order, as in the base.

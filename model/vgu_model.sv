@@ -2,6 +2,7 @@ package vgu_model_pkg;
 
   localparam int LANES = 8;
   localparam int MIN_LATENCY = 5;       // edges from an index to its earliest result
+  localparam int REORDER_DEPTH = 6;     // indices of a lane between decode and its result register
 
   typedef enum int {
     PACKET_CONFIG,
@@ -37,6 +38,18 @@ package vgu_model_pkg;
     return (step / slice) * elements + lane * slice + step % slice;
   endfunction
 
+  // Row q of a half is word q, and the element of lane l in it sits in bank (q + l) mod 8 of the half.
+  // The rows of an eight-register source go four registers to a half.
+  function automatic int source_row(int value, int elements);
+    int slice = elements / LANES;
+    return (value / elements) * slice + value % slice;
+  endfunction
+
+  function automatic int source_bank(int value, int elements);
+    int slice = elements / LANES;
+    return (source_row(value, elements) % (4 * slice) + (value % elements) / slice) % 8;
+  endfunction
+
   class vgu_gather;
     int number;
     int tag;
@@ -51,6 +64,13 @@ package vgu_model_pkg;
     int write_base;                    // first row in every lane's write stream
     int index_base[LANES];             // first index in each lane's index stream
     int share[LANES];
+
+    // Rows of the half that holds source row `row`.
+    function void half_rows(int row, output int first, output int last);
+      int rows_in_half = regs_code == 3 ? rows / 2 : rows;
+      first = row - row % rows_in_half;
+      last = first + rows_in_half - 1;
+    endfunction
   endclass
 
   typedef struct {
@@ -76,12 +96,24 @@ package vgu_model_pkg;
     longint index_edge[LANES][$];
     longint result_edge[LANES][$];
     int result_gather[LANES];          // gather of each lane's next result
+    longint report_edge[$];            // completion report of each gather, in acceptance order
+
+    // order of service
+    int index_bank[LANES][$];          // bank within the half, -1 out of range, -2 gather not accepted yet
+    longint wait_start[LANES];         // edge from which the lane's next result is owed, -1 for none
+    int wait_position[LANES];
+    bit [LANES-1:0] wait_lanes[LANES]; // lanes with an index on the same bank since wait_start
+    longint wait_deadline[LANES];
+    int wait_competitors[LANES];
+    int service_waits[LANES + 1];      // waits that ended within the bound, by lanes on the bank
+    int service_tightest[LANES + 1];   // least spare edges of those waits
 
     int latency;                       // of the last result checked
     string error;
 
     function new();
       reset();
+      clear_service_figures();
     endfunction
 
     // RESET
@@ -101,9 +133,19 @@ package vgu_model_pkg;
         index_edge[lane].delete();
         result_edge[lane].delete();
         result_gather[lane] = 0;
+        index_bank[lane].delete();
+        wait_start[lane] = -1;
       end
+      report_edge.delete();
       latency = 0;
       error = "";
+    endfunction
+
+    function void clear_service_figures();
+      for (int lanes = 0; lanes <= LANES; lanes++) begin
+        service_waits[lanes] = 0;
+        service_tightest[lanes] = 1 << 30;
+      end
     endfunction
 
     // SEQUENCER PACKETS
@@ -138,6 +180,8 @@ package vgu_model_pkg;
             g.share[lane] = lane_share(g.count, g.elements, lane);
             g.index_base[lane] = indices_needed[lane];
             indices_needed[lane] += g.share[lane];
+            for (int position = g.index_base[lane]; position < indices_needed[lane] && position < index_value[lane].size(); position++)
+              index_bank[lane][position] = bank_code(g, index_value[lane][position]);
           end
           gathers.push_back(g);
           return PACKET_GATHER;
@@ -157,8 +201,22 @@ package vgu_model_pkg;
     endfunction
 
     function void index(int lane, bit [15:0] value, longint at);
+      int number = gather_of(lane, index_value[lane].size());
       index_value[lane].push_back(value);
       index_edge[lane].push_back(at);
+      index_bank[lane].push_back(number < 0 ? -2 : bank_code(gathers[number], value));
+    endfunction
+
+    function int bank_code(vgu_gather g, int value);
+      return value >= g.size ? -1 : source_bank(value, g.elements);
+    endfunction
+
+    // Accepted gather of a lane's index, or -1 while its GATHER packet is still to come.
+    function int gather_of(int lane, int position);
+      for (int number = gathers.size() - 1; number >= 0; number--)
+        if (position >= gathers[number].index_base[lane])
+          return position < gathers[number].index_base[lane] + gathers[number].share[lane] ? number : -1;
+      return -1;
     endfunction
 
     // Expected result of the lane's next index; returns 0 with `error` set on a mismatch.
@@ -271,6 +329,7 @@ package vgu_model_pkg;
           end
         end
         next_report++;
+        report_edge.push_back(at);
         return 1;
       end
 
@@ -290,6 +349,110 @@ package vgu_model_pkg;
 
       error = $sformatf("report with unknown status %0d (tag %0d)", status, tag);
       return 0;
+    endfunction
+
+    // ORDER OF SERVICE
+
+    // Last edge by which source row `row` of the gather is known to be written, or -1 if the ports cannot tell yet.
+    function longint row_written_by(vgu_gather g, int row);
+      int stream = g.write_base + row;
+      longint bound = -1;
+
+      for (int lane = 0; lane < LANES; lane++)
+        if (write_edge[lane].size() > stream + 2 && (bound < 0 || write_edge[lane][stream + 2] < bound))
+          bound = write_edge[lane][stream + 2];
+
+      // With every earlier gather reported, the fill starts by two edges after the GATHER or at the last
+      // report, and then pops a row in every cycle in which each lane has one.
+      if (next_report >= g.number) begin
+        longint start = g.accepted_edge + 2;
+        longint last = 0;
+        if (g.number > 0 && report_edge[g.number - 1] > start) start = report_edge[g.number - 1];
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (write_edge[lane].size() <= stream) return bound;
+          if (write_edge[lane][stream] > last) last = write_edge[lane][stream];
+        end
+        start = start + 2 + row > last + 2 ? start + 2 + row : last + 2;
+        if (bound < 0 || start < bound) bound = start;
+      end
+      return bound;
+    endfunction
+
+    // The interface's service bound on the lane's next result. `held` is a result presented and not taken
+    // at this edge. Returns 0 with `error` set when the result is late.
+    function bit service(int lane, bit held, longint at);
+      int position = result_edge[lane].size() + int'(held);
+      int owed = index_value[lane].size() - position;
+      int number;
+      int value;
+      int bank;
+      int row;
+      int first;
+      int last;
+      int rows_left = 0;
+      int competitors = 0;
+      longint written;
+      longint requested;
+
+      // wait ended
+      if (wait_start[lane] >= 0 && wait_position[lane] != position) begin
+        int spare = int'(wait_deadline[lane] - at);
+        if (wait_deadline[lane] > 0) begin
+          service_waits[wait_competitors[lane]]++;
+          if (spare < service_tightest[wait_competitors[lane]]) service_tightest[wait_competitors[lane]] = spare;
+        end
+        wait_start[lane] = -1;
+      end
+      if (held || !(owed == 1 || owed > REORDER_DEPTH)) begin
+        wait_start[lane] = -1;
+        return 1;
+      end
+      if (wait_start[lane] < 0) begin
+        wait_start[lane] = at;
+        wait_position[lane] = position;
+        wait_lanes[lane] = '0;
+        wait_deadline[lane] = 0;
+      end
+
+      number = gather_of(lane, position);
+      if (number < 0) return 1;
+      value = index_value[lane][position];
+      bank = index_bank[lane][position];
+      requested = wait_start[lane] + 1;
+      if (gathers[number].accepted_edge + 4 > requested) requested = gathers[number].accepted_edge + 4;
+
+      if (bank >= 0) begin
+        vgu_gather g = gathers[number];
+        row = source_row(value, g.elements);
+        written = row_written_by(g, row);
+        if (written < 0) return 1;
+        if (written + 3 > requested) requested = written + 3;
+
+        // rows of the same half still to come
+        g.half_rows(row, first, last);
+        for (int later = last; later > row; later--) begin
+          longint by = row_written_by(g, later);
+          if (by >= 0 && by <= requested) break;
+          rows_left++;
+        end
+
+        // The ports do not show which half a gather was given, so the same bank of either half counts.
+        for (int other = 0; other < LANES; other++)
+          for (int ahead = result_edge[other].size(); ahead < index_bank[other].size(); ahead++)
+            if (index_bank[other][ahead] == bank || index_bank[other][ahead] == -2) wait_lanes[lane][other] = 1'b1;
+      end
+      wait_lanes[lane][lane] = 1'b1;
+      competitors = $countones(wait_lanes[lane]);
+      wait_competitors[lane] = competitors;
+
+      // k - 1 other grants and the row writes, then two edges to the result register and one to see it
+      wait_deadline[lane] = requested + competitors + rows_left + 3;
+      if (at >= wait_deadline[lane]) begin
+        error = $sformatf("lane %0d index %0d (value %0d, gather tag %0d, bank %0d of its half) waited past the service bound: requested in every cycle after edge %0d, with %0d lanes on its bank and %0d rows left to write into its half, its result was due by edge %0d",
+                          lane, position, value, gathers[number].tag, bank, requested, competitors, rows_left, wait_deadline[lane]);
+        return 0;
+      end
+      return 1;
     endfunction
 
     // STATE QUERIES

@@ -275,6 +275,9 @@ module vgu_tb;
                        lane));
       end
 
+    for (int lane = 0; lane < 8; lane++)
+      if (!model.service(lane, lane_result_valid[lane] && !lane_result_ready[lane], cycle)) fail(model.error);
+
     if (seq_valid && seq_ready) begin
       packet_kind_e kind;
       if (stim.seq_queue.size() == 0 || stim.seq_queue[0] !== seq_data)
@@ -624,6 +627,164 @@ module vgu_tb;
 
     // A half is released only when every index of its gather has been served, here one that keeps losing its bank
     issue_pointer_race();
+    rotation_order();
+    rotation_wrapped();
+    release_race();
+  endtask
+
+  // SERVICE ORDER
+  // The window allocates its slots in turn from reset, so a lane's stream position modulo REORDER_DEPTH
+  // names the slot of an index. Each case below is swept over every lane and every slot.
+
+  // Position among a lane's indices of the next gather at which an index lands in `slot`.
+  function automatic int place_for_slot(int lane, int slot);
+    return ((slot - next_position(lane) % REORDER_DEPTH) + REORDER_DEPTH) % REORDER_DEPTH;
+  endfunction
+
+  // Index count at SEW 64 that gives the lane `share` indices, so that the case's reads are its last.
+  function automatic int count_for_share(int lane, int share);
+    int registers = (share - 1) / 4;
+    return 32 * registers + 4 * lane + share - 4 * registers;
+  endfunction
+
+  // Lane x sends A and R on written rows of half 1 and then N on half 0, at consecutive edges t, t + 1 and
+  // t + 2, while rows are written into half 1 at edges t + 2 and t + 3. A and R lose their first requests to
+  // those rows, and N, decoded as R loses, is the youngest index, so it goes next (t + 4), then A (t + 5)
+  // and R (t + 6). Each of the three results is therefore taken 8 edges after its index.
+  task automatic rotation_order();
+    for (int variant = 0; variant < 8 * REORDER_DEPTH; variant++) begin
+      int lane_x = variant % 8;
+      int place = place_for_slot(lane_x, variant / 8);
+      int first = next_position(lane_x);
+      int latency[3];
+      longint start;
+
+      stim.set_rates(100, 100, 100, 100);
+      stim.index_hold_until[lane_x] = 64'h7FFF_FFFF_FFFF_FFFF;
+      stim.plan_config(3, 3);
+      stim.plan_gather(count_for_share(lane_x, place + 3), PATTERN_OUT);
+      stim.set_index(lane_x, place, 16'(128 + 4 * ((variant + 1) % 8)));
+      stim.set_index(lane_x, place + 1, 16'(128 + 4 * ((variant + 4) % 8) + 1));
+      stim.set_index(lane_x, place + 2, 16'(4 * ((variant + 2) % 8)));
+
+      // rows 0 to 17 in, then two rows at chosen edges
+      for (int lane = 0; lane < 8; lane++) hold_write(lane, 14);
+      for (int lane = 0; lane < 8; lane++) wait_held("rows before the rotation case", lane);
+      run_cycles(8);
+      start = cycle + 2;
+      stim.index_hold_until[lane_x] = start;
+      stim.write_gated = 1'b1;
+      stim.write_open[start + place] = 1'b1;
+      stim.write_open[start + place + 1] = 1'b1;
+      for (int lane = 0; lane < 8; lane++) release_write(lane);
+      run_cycles(place + 16);
+      stim.write_gated = 1'b0;
+      drain($sformatf("rotation after a lost request, lane %0d, variant %0d", lane_x, variant));
+
+      for (int step = 0; step < 3; step++) begin
+        int position = first + place + step;
+        if (model.index_edge[lane_x][position] != start + place + step)
+          fail($sformatf("bench: lane %0d index %0d taken at edge %0d, the rotation case needs edge %0d",
+                         lane_x, position, model.index_edge[lane_x][position], start + place + step));
+        latency[step] = int'(model.result_edge[lane_x][position] - model.index_edge[lane_x][position]);
+      end
+      for (int lane = 0; lane < 8; lane++) begin
+        int row = model.gathers[model.gathers.size() - 1].write_base + 18;
+        if (model.write_edge[lane][row] != start + place || model.write_edge[lane][row + 1] != start + place + 1)
+          fail($sformatf("bench: lane %0d wrote rows 18 and 19 at edges %0d and %0d, the rotation case needs %0d and %0d", lane,
+                         model.write_edge[lane][row], model.write_edge[lane][row + 1], start + place, start + place + 1));
+      end
+      if (latency[0] != 8 || latency[1] != 8 || latency[2] != 8)
+        fail($sformatf("lane %0d: after a lost request the newest index goes first, so A, R and N take their results 8 edges after their indices; they took %0d, %0d and %0d (slot of A %0d)",
+                       lane_x, latency[0], latency[1], latency[2], variant / 8));
+    end
+  endtask
+
+  // As above with the window wrapping between R and N: lane x sends A, R, an out-of-range index O and N at
+  // edges t to t + 3, with R in slot 4 and N in slot 0. A waits for its row, written at t + 1, so R alone is
+  // ready until t + 3, and it loses at t + 3 and t + 4 to rows written into its half. N, decoded as R loses
+  // the second time, goes first (t + 5), then A (t + 6) and R (t + 7), and every result is taken 9 edges
+  // after its index.
+  task automatic rotation_wrapped();
+    for (int lane_x = 0; lane_x < 8; lane_x++) begin
+      int place = place_for_slot(lane_x, 3);
+      int first = next_position(lane_x);
+      int latency[4];
+      longint start;
+
+      stim.set_rates(100, 100, 100, 100);
+      stim.index_hold_until[lane_x] = 64'h7FFF_FFFF_FFFF_FFFF;
+      stim.plan_config(3, 3);
+      stim.plan_gather(count_for_share(lane_x, place + 4), PATTERN_OUT);
+      stim.set_index(lane_x, place, 16'(128 + 4 * ((lane_x + 1) % 8) + 1));
+      stim.set_index(lane_x, place + 1, 16'(128 + 4 * ((lane_x + 5) % 8)));
+      stim.set_index(lane_x, place + 3, 16'(4 * ((lane_x + 2) % 8)));
+
+      // rows 0 to 16 in, then rows 17 to 19 at chosen edges
+      for (int lane = 0; lane < 8; lane++) hold_write(lane, 15);
+      for (int lane = 0; lane < 8; lane++) wait_held("rows before the wrapped rotation case", lane);
+      run_cycles(8);
+      start = cycle + 3;
+      stim.index_hold_until[lane_x] = start;
+      stim.write_gated = 1'b1;
+      stim.write_open[start + place - 1] = 1'b1;
+      stim.write_open[start + place + 1] = 1'b1;
+      stim.write_open[start + place + 2] = 1'b1;
+      for (int lane = 0; lane < 8; lane++) release_write(lane);
+      run_cycles(place + 20);
+      stim.write_gated = 1'b0;
+      drain($sformatf("rotation after a lost request across the window's wrap, lane %0d", lane_x));
+
+      for (int step = 0; step < 4; step++) begin
+        int position = first + place + step;
+        if (model.index_edge[lane_x][position] != start + place + step)
+          fail($sformatf("bench: lane %0d index %0d taken at edge %0d, the wrapped rotation case needs edge %0d",
+                         lane_x, position, model.index_edge[lane_x][position], start + place + step));
+        latency[step] = int'(model.result_edge[lane_x][position] - model.index_edge[lane_x][position]);
+      end
+      for (int lane = 0; lane < 8; lane++) begin
+        int row = model.gathers[model.gathers.size() - 1].write_base + 17;
+        if (model.write_edge[lane][row] != start + place - 1 || model.write_edge[lane][row + 1] != start + place + 1 ||
+            model.write_edge[lane][row + 2] != start + place + 2)
+          fail($sformatf("bench: lane %0d wrote rows 17 to 19 at edges %0d, %0d and %0d, the wrapped rotation case needs %0d, %0d and %0d",
+                         lane, model.write_edge[lane][row], model.write_edge[lane][row + 1], model.write_edge[lane][row + 2],
+                         start + place - 1, start + place + 1, start + place + 2));
+      end
+      if (latency[0] != 9 || latency[1] != 9 || latency[2] != 9 || latency[3] != 9)
+        fail($sformatf("lane %0d: after a lost request the newest index goes first, also across the window's wrap, so A, R, O and N take their results 9 edges after their indices; they took %0d, %0d, %0d and %0d",
+                       lane_x, latency[0], latency[1], latency[2], latency[3]));
+    end
+  endtask
+
+  // Lane x has two reads in G, one on G's last row and one on its first, and every other index of G is out
+  // of range, while an eight-register gather waits for G's half. The first-row read is served in the first
+  // cycle after the fill, two edges before the last-row read can be, and the half must stay G's until that
+  // read is served as well.
+  task automatic release_race();
+    for (int variant = 0; variant < 8 * REORDER_DEPTH; variant++) begin
+      int lane_x = variant % 8;
+      int place = place_for_slot(lane_x, variant / 8);
+      int last;
+
+      stim.set_rates(100, 100, 100, 100);
+      for (int lane = 0; lane < 8; lane++) stim.write_hold_until[lane] = 64'h7FFF_FFFF_FFFF_FFFF;
+      stim.plan_config(3, 1);
+      stim.plan_gather(count_for_share(lane_x, place + 2), PATTERN_OUT);
+      stim.set_index(lane_x, place, 16'(32 + 4 * ((variant + 3) % 8) + 3));
+      stim.set_index(lane_x, place + 1, 16'(4 * ((variant + 6) % 8)));
+      last = next_position(lane_x);
+      stim.defer_indices = 1'b1;
+      stim.plan_config(3, 3);
+      stim.plan_gather(256, PATTERN_IDENTITY);
+      stim.defer_indices = 1'b0;
+
+      wait_index("indices of G before its source", lane_x, last);
+      run_cycles(8);
+      for (int lane = 0; lane < 8; lane++) stim.write_hold_until[lane] = 0;
+      run_cycles(30);
+      stim.release_indices();
+      drain($sformatf("half held for a read of its last row, lane %0d, variant %0d", lane_x, variant));
+    end
   endtask
 
   // Lane x sends its four indices of G on row 3, the oldest on bank b and the others on the three
@@ -1199,6 +1360,10 @@ module vgu_tb;
 
     quiet(40);
     if (failed) $finish;
+    for (int lanes = 1; lanes <= 8; lanes++)
+      if (model.service_waits[lanes] > 0)
+        $display("order of service: %0d waits with %0d lanes on the bank held to the bound, the tightest with %0d edges to spare",
+                 model.service_waits[lanes], lanes, model.service_tightest[lanes]);
     $display("checked %0d writes, %0d indices, %0d results, %0d packets, %0d reports in %0d cycles",
              writes_total, indices_total, results_total, packets_total, reports_total, cycle);
     $display("BENCH PASS");

@@ -36,6 +36,8 @@ package vgu_tb_pkg;
     int     ready_percent[LANES];
     int     seq_percent;
     int     write_every;               // writes offered only on edges that are multiples of this
+    bit     write_gated;               // writes offered only on the edges in write_open
+    bit     write_open[longint];
     longint write_hold_until[LANES];
     longint index_hold_until[LANES];
     longint ready_hold_until[LANES];
@@ -129,6 +131,8 @@ package vgu_tb_pkg;
       seq_percent = seq;
       seq_hold_until = 0;
       write_every = 1;
+      write_gated = 1'b0;
+      write_open.delete();
     endfunction
 
     function void random_rates(int low);
@@ -284,7 +288,8 @@ package vgu_tb_pkg;
         write_valid[lane] = 1'b0;
         if (!freeze && write_queue[lane].size() > 0 &&
             ((write_offered[lane] && !write_taken[lane]) ||
-             (!paused && next_edge >= write_hold_until[lane] && next_edge % write_every == 0 && chance(write_percent[lane])))) begin
+             (!paused && next_edge >= write_hold_until[lane] && next_edge % write_every == 0 &&
+              (!write_gated || write_open.exists(next_edge)) && chance(write_percent[lane])))) begin
           write_valid[lane] = 1'b1;
           write_data[64*lane +: 64] = write_queue[lane][0];
         end
