@@ -163,9 +163,10 @@ check-clock-bad:
 report-place:
 	$(call run,flow/report_place.tcl,3_9_report_place)
 
-# Picture of the placement, one colour a unit (VGU_MAP_BY=lane: one a lane)
+# Picture of the placement, one colour a unit (VGU_MAP_BY=lane: one a lane), with the clock trunk
+MAP_DB ?= $(RESULTS)/3_place.odb
 placement-map:
-	$(call run,flow/placement_map.tcl,3_9_placement_map) VGU_MAP_DB=$(RESULTS)/3_place.odb \
+	$(call run,flow/placement_map.tcl,3_9_placement_map) VGU_MAP_DB=$(MAP_DB) \
 	  VGU_MAP_TSV=$(BUILD_DIR)/reports/placement_map.tsv
 	klayout -zz -r flow/placement_map.py -rd table=$(BUILD_DIR)/reports/placement_map.tsv \
 	  -rd image=$(BUILD_DIR)/reports/placed.png

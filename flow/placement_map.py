@@ -4,7 +4,7 @@ import klayout.lay as lay
 COLOURS = {
     "macro": 0x808080, "arbiter": 0xe41a1c, "lane_issue": 0x377eb8, "reorder": 0x4daf4a,
     "write_queue": 0x984ea3, "fill": 0xff7f00, "read_crossbar": 0xa65628, "command": 0xf781bf,
-    "pass_sequencer": 0x00ced1, "top": 0xb0b000, "die": 0x000000,
+    "pass_sequencer": 0x00ced1, "top": 0xb0b000, "die": 0x000000, "trunk": 0x000000,
     "lane0": 0x1f77b4, "lane1": 0xff7f0e, "lane2": 0x2ca02c, "lane3": 0xd62728,
     "lane4": 0x9467bd, "lane5": 0x8c564b, "lane6": 0xe377c2, "lane7": 0x17becf,
 }

@@ -21,4 +21,25 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   puts $out "$unit\t[$box xMin]\t[$box yMin]\t[$box xMax]\t[$box yMax]"
 }
+
+# CLOCK TRUNK
+# From the clock mux through the trunk buffers to the first buffers of the tree, as L-shaped bars of
+# 1 um.
+set half [expr {$dbu / 2}]
+set trunk_nets {}
+foreach inst [$block getInsts] {
+  if {![string match *clock_trunk_* [$inst getName]]} continue
+  lappend trunk_nets [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]
+}
+foreach net [lsort -unique $trunk_nets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [llength [$net getITerms]] > 20} continue
+  lassign [$driver getAvgXY] found x0 y0
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    lassign [$term getAvgXY] found x1 y1
+    puts $out "trunk\t[expr {min($x0, $x1) - $half}]\t[expr {$y0 - $half}]\t[expr {max($x0, $x1) + $half}]\t[expr {$y0 + $half}]"
+    puts $out "trunk\t[expr {$x1 - $half}]\t[expr {min($y0, $y1) - $half}]\t[expr {$x1 + $half}]\t[expr {max($y0, $y1) + $half}]"
+  }
+}
 close $out
