@@ -63,7 +63,12 @@ export PLACE_DENSITY            = 0.60
 export POST_GLOBAL_PLACE_TCL    = $(VGU_ROOT)/flow/global_place.tcl
 export PRE_DETAIL_PLACE_TCL     = $(VGU_ROOT)/flow/repair_place.tcl
 export POST_DETAIL_PLACE_TCL    = $(VGU_ROOT)/flow/detail_place.tcl
+# The base keeps 120 ps of the grant loop for the final revision's coalescing, which has no such reserve.
+ifeq ($(VGU_REVISION),final)
+export VGU_GRANT_MARGIN         = 0
+else
 export VGU_GRANT_MARGIN         = 120
+endif
 export VGU_SCAN_CHAINS          = 16
 export VGU_SCAN_PORT_BUFFER     = BUFx4f_ASAP7_75t_R
 # Extracted over placement-estimated wire capacitance of the grant loop's nets in r10
