@@ -29,19 +29,12 @@ export SYNTH_ARGS              = -noabc
 export ADDER_MAP_FILE          =
 
 # FLOORPLAN
-# Outline and SRAM array come from flow/outline.tcl and flow/macros.tcl. The final revision starts
-# from the base's floorplan database instead: its die, rows, tracks and pins as a DEF, and its SRAM
-# places.
-ifeq ($(VGU_REVISION),final)
-export FLOORPLAN_DEF       = $(VGU_BUILD)/base_floorplan.def
-export MACRO_PLACEMENT_TCL = $(VGU_ROOT)/flow/base_macros.tcl
-else
+# Outline and SRAM array come from flow/outline.tcl and flow/macros.tcl.
 -include $(VGU_BUILD)/outline.mk
-export FOOTPRINT_TCL       = $(VGU_ROOT)/flow/pins.tcl
-export MACRO_PLACEMENT_TCL = $(VGU_ROOT)/flow/macros.tcl
-endif
 export PLACE_SITE          = asap7sc7p5t
+export FOOTPRINT_TCL       = $(VGU_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL  = $(VGU_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(VGU_ROOT)/flow/macros.tcl
 export MACRO_PLACE_HALO    = 2 2
 export VGU_SRAM_CHANNEL    = 12
 export VGU_SRAM_ROW_GAP    = 4.32
@@ -63,12 +56,7 @@ export PLACE_DENSITY            = 0.60
 export POST_GLOBAL_PLACE_TCL    = $(VGU_ROOT)/flow/global_place.tcl
 export PRE_DETAIL_PLACE_TCL     = $(VGU_ROOT)/flow/repair_place.tcl
 export POST_DETAIL_PLACE_TCL    = $(VGU_ROOT)/flow/detail_place.tcl
-# The base keeps 120 ps of the grant loop for the final revision's coalescing, which has no such reserve.
-ifeq ($(VGU_REVISION),final)
-export VGU_GRANT_MARGIN         = 0
-else
 export VGU_GRANT_MARGIN         = 120
-endif
 export VGU_SCAN_CHAINS          = 16
 export VGU_SCAN_PORT_BUFFER     = BUFx4f_ASAP7_75t_R
 # Extracted over placement-estimated wire capacitance of the grant loop's nets in r10
@@ -113,3 +101,14 @@ export POST_FINAL_REPORT_TCL = $(VGU_ROOT)/flow/final_timing.tcl
 # CHECKS
 export VGU_CHECK_UTIL_LOW  = 40
 export VGU_CHECK_UTIL_HIGH = 46
+
+# FINAL REVISION
+# The final revision starts from the base's floorplan database: its die, rows, tracks and pins as a
+# DEF, and its SRAM places. It has no grant loop reserve to keep for a later revision.
+ifeq ($(VGU_REVISION),final)
+export FLOORPLAN_DEF       = $(VGU_BUILD)/base_floorplan.def
+export MACRO_PLACEMENT_TCL = $(VGU_ROOT)/flow/base_macros.tcl
+export FOOTPRINT_TCL       =
+export VGU_GRANT_MARGIN    = 0
+endif
+
