@@ -34,7 +34,7 @@ ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 run = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
 
 .PHONY: ci move-macro all synth floorplan global-place place ci-place check-floorplan report-place placement-map run-tcl outline clean FORCE
-.PHONY: cts grt route final gds check-clock check-clock-bad report-route clock-map routed-map signoff
+.PHONY: cts grt route eco final gds check-clock check-clock-bad report-route clock-map routed-map signoff
 .PHONY: final-source compare-revisions compare-revisions-bad signoff-revision
 all: place
 
@@ -45,6 +45,7 @@ place:        $(STAMPS)/place.done
 cts:          $(STAMPS)/cts.done
 grt:          $(STAMPS)/grt.done
 route:        $(STAMPS)/route.done
+eco:          $(STAMPS)/eco.done
 final:        $(STAMPS)/final.done
 gds:          final
 
@@ -75,7 +76,9 @@ $(STAMPS)/cts.key: KEY = cat $(STAMPS)/place.done; \
 $(STAMPS)/grt.key: KEY = cat $(STAMPS)/cts.done; sha256sum flow/route_layers.tcl flow/global_route.tcl flow/grant_loop.tcl; \
   $(call section,ROUTING)
 $(STAMPS)/route.key: KEY = cat $(STAMPS)/grt.done; sha256sum flow/detail_route.tcl; $(call section,ROUTING)
-$(STAMPS)/final.key: KEY = cat $(STAMPS)/route.done; sha256sum flow/final_rc.tcl flow/final_timing.tcl; \
+$(STAMPS)/eco.key: KEY = cat $(STAMPS)/route.done; sha256sum flow/eco_extract.tcl flow/eco.tcl flow/final_rc.tcl flow/detail_route.tcl \
+  flow/route_layers.tcl; $(call section,ECO)
+$(STAMPS)/final.key: KEY = cat $(STAMPS)/eco.done; sha256sum flow/final_rc.tcl flow/final_timing.tcl; \
   $(call section,FINISHING)
 
 # STAGES
@@ -112,8 +115,21 @@ $(STAMPS)/route.done: $(STAMPS)/grt.done $(STAMPS)/route.key
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(STAMPS)/route.key $@
 
+# ECO on the routed database. The route stage's database is kept as 5_route_pre_eco.odb, and it is
+# copied again whenever 5_route.odb is not the ECO's own output.
+$(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.key
+	if ! (cd $(RESULTS) && sha256sum --status -c 5_4_eco.sha256 2>/dev/null); then \
+	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_pre_eco.odb; cp $(RESULTS)/5_route.sdc $(RESULTS)/5_route_pre_eco.sdc; \
+	  rm -f $(RESULTS)/5_route_pre_eco.spef; fi
+	test -f $(RESULTS)/5_route_pre_eco.spef || $(call run,flow/eco_extract.tcl,5_4_eco_extract)
+	$(call run,flow/eco.tcl,5_4_eco)
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
+	cd $(RESULTS) && sha256sum 5_route.odb > 5_4_eco.sha256
+	cp $(STAMPS)/eco.key $@
+
 # Fill, the final database with its report, and the GDS
-$(STAMPS)/final.done: $(STAMPS)/route.done $(STAMPS)/final.key
+$(STAMPS)/final.done: $(STAMPS)/eco.done $(STAMPS)/final.key
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cp $(STAMPS)/final.key $@
 

@@ -94,6 +94,17 @@ export PRE_DETAIL_ROUTE_TCL  = $(VGU_ROOT)/flow/detail_route.tcl
 # Fillers only: decap cells placed after routing can break spacing to the wires.
 override export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
+# ECO
+# Repair on the routed database with extracted parasitics, before the final stage. Hold is repaired
+# to HOLD_SLACK_MARGIN.
+export VGU_ECO_SLEW_MARGIN        = 5
+export VGU_ECO_PORT_BUFFER        = BUFx2_ASAP7_75t_R
+# The delay cell for hold endpoints that repair leaves below zero, used only where setup has this
+# much slack (ps)
+export VGU_ECO_HOLD_CELL          = HB1xp67_ASAP7_75t_R
+export VGU_ECO_HOLD_CELL_SETUP    = 60
+export VGU_ECO_ROUTE_ITERATIONS   = 15
+
 # FINISHING
 export PRE_FINAL_REPORT_TCL  = $(VGU_ROOT)/flow/final_rc.tcl
 export POST_FINAL_REPORT_TCL = $(VGU_ROOT)/flow/final_timing.tcl
