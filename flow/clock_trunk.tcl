@@ -7,8 +7,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # ROOT
-# The clock mux sits at the south-west corner. Its output feeds the registers, the clock gates and
-# the SRAMs.
 set port_net [[$block findBTerm clk] getNet]
 set terms [$port_net getITerms]
 if {[llength $terms] != 1} {
@@ -22,125 +20,310 @@ foreach term [$mux getITerms] {
 if {$mux_out eq "" || $mux_out eq "NULL"} {
   utl::error FLW 951 "the clock mux [$mux getName] drives no net"
 }
+lassign [$mux getLocation] mux_x mux_y
+set mux_x [expr {$mux_x / double($dbu)}]
+set mux_y [expr {$mux_y / double($dbu)}]
 
-# SRAM CLOCKS
-# The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the
-# registers. Their clock pins come off here and are joined to the register tree once it is built.
+# SINKS OFF THE MUX
+# Every register, clock gate and SRAM clock pin comes off the mux output here and is hung on the
+# designed tree below.
 set ::vgu_sram_clocks {}
+set sinks {}
 foreach term [$mux_out getITerms] {
+  if {![$term isInputSignal]} continue
   set inst [$term getInst]
-  if {![[$inst getMaster] isBlock]} continue
-  lappend ::vgu_sram_clocks [list [$inst getName] [[$term getMTerm] getName]]
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lassign [$term getAvgXY] found x y
+    lappend ::vgu_sram_clocks [list [$inst getName] [[$term getMTerm] getName] \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  } elseif {[string match ICG* [$master getName]] || [regexp {^(SDF|DFF)} [$master getName]]} {
+    lappend sinks $term
+  } else {
+    continue
+  }
   $term disconnect
 }
 if {[llength $::vgu_sram_clocks] != 16} {
   utl::error FLW 952 "[llength $::vgu_sram_clocks] SRAM clock pins on [$mux_out getName], not 16"
 }
 
-# GATE CLONES
-# A clock gate whose registers spread over the array (the fill rotator's row gate has over 500)
-# needs a deep tree of its own below it, and the builder then delays every other branch to match.
-# Such a gate is cloned, one clone for each group of about VGU_GATE_GROUP registers in a vertical
-# strip, each at the centre of its group. The clones share the gate's enables.
-set group_size $::env(VGU_GATE_GROUP)
-foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]]} continue
-  set output [[$gate findITerm GCLK] getNet]
-  set loads {}
-  foreach term [$output getITerms] {
-    if {[$term isInputSignal]} { lappend loads [list [lindex [[$term getInst] getLocation] 0] $term] }
-  }
-  if {[llength $loads] <= 2 * $group_size} continue
-  set loads [lsort -integer -index 0 $loads]
-  set groups [expr {int(round([llength $loads] / double($group_size)))}]
-  for {set group 0} {$group < $groups} {incr group} {
-    set first [expr {$group * [llength $loads] / $groups}]
-    set last [expr {($group + 1) * [llength $loads] / $groups - 1}]
-    set members [lmap entry [lrange $loads $first $last] { lindex $entry 1 }]
-    if {$group == 0} {
-      set clone $gate
-      set net $output
-    } else {
-      set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone_$group"]
-      foreach pin {CLK ENA SE} {
-        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
-      }
-      set net [odb::dbNet_create $block "[$output getName]_clone_$group"]
-      $net setSigType CLOCK
-      [$clone findITerm GCLK] connect $net
-      foreach term $members {
-        $term disconnect
-        $term connect $net
-      }
-    }
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach term $members {
-      lassign [[$term getInst] getLocation] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    $clone setLocation [expr {round($sum_x / [llength $members])}] [expr {round($sum_y / [llength $members])}]
-    $clone setPlacementStatus PLACED
-  }
-  utl::info FLW 959 "[$gate getName] cloned into $groups gates for [llength $loads] registers"
-}
-
-# TRUNK TARGET
-# The centre of the registers and clock gates above the SRAM array, where most of them are.
+# LOGIC OUTLINE
 set array_top 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { set array_top [expr {max($array_top, [[$inst getBBox] yMax])}] }
 }
-set sum_x 0.0
-set sum_y 0.0
-set count 0
-foreach term [$mux_out getITerms] {
-  set inst [$term getInst]
-  lassign [$inst getLocation] x y
-  if {$y < $array_top} continue
-  set sum_x [expr {$sum_x + $x}]
-  set sum_y [expr {$sum_y + $y}]
-  incr count
+set array_top [expr {$array_top / double($dbu)}]
+set core [$block getCoreArea]
+set left [expr {[$core xMin] / double($dbu)}]
+set right [expr {[$core xMax] / double($dbu)}]
+set top [expr {[$core yMax] / double($dbu)}]
+set centre_x [expr {($left + $right) / 2.0}]
+set centre_y [expr {($array_top + $top) / 2.0}]
+set column_width [expr {($right - $left) / 4.0}]
+set rows $::env(VGU_TAP_ROWS)
+set row_height [expr {($top - $array_top) / $rows}]
+
+proc clock_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cell [[ord::get_db] findMaster $master]
+  if {$cell eq "NULL"} {
+    utl::error FLW 955 "no cell $master"
+  }
+  set inst [odb::dbInst_create $block $cell $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {round($x * $dbu - [$cell getWidth] / 2)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  $inst setSourceType NETLIST
+  return $net
 }
-set target_x [expr {$sum_x / $count / $dbu}]
-set target_y [expr {$sum_y / $count / $dbu}]
-lassign [$mux getLocation] mux_x mux_y
-set mux_x [expr {$mux_x / double($dbu)}]
-set mux_y [expr {$mux_y / double($dbu)}]
 
 # TRUNK
-# BUFx12f evenly spaced on the line from the mux to the target, the last one at the target. The
-# mux output keeps its loads and becomes the root of the tree that the builder makes. insert_buffer
-# puts each buffer ahead of the loads, so the stages go in from the target back to the mux.
+# Evenly spaced on the line from the mux to the centre of the logic above the array, the first
+# stage beside the mux, whose AO21 can drive no more than a short wire.
+set trunk_buffer $::env(VGU_TRUNK_BUFFER)
 set stages $::env(VGU_TRUNK_STAGES)
 set net $mux_out
-set ::vgu_tree_root [$mux_out getName]
-set ::vgu_trunk_nets {}
-set ::vgu_trunk_buffers {}
-for {set stage [expr {$stages - 1}]} {$stage >= 0} {incr stage -1} {
-  set share [expr {$stage == 0 ? 0.0 : double($stage) / ($stages - 1)}]
-  set x [expr {$mux_x + 1.0 + $share * ($target_x - $mux_x - 1.0)}]
-  set y [expr {$mux_y + 0.5 + $share * ($target_y - $mux_y - 0.5)}]
-  insert_buffer -buffer_cell $::env(VGU_TRUNK_BUFFER) -net [$net getName] \
-    -location [list $x $y] -buffer_name clock_trunk_$stage -net_name clock_trunk_$stage
-  set buffer [[$net getFirstOutput] getInst]
-  if {![string match *clock_trunk_* [$buffer getName]]} {
-    utl::error FLW 954 "trunk stage $stage was not inserted ahead of [$net getName]"
-  }
-  # The tree builder skips a net that an inserted buffer drives, the root among them, unless the
-  # buffer is marked as part of the netlist.
-  $buffer setSourceType NETLIST
-  set ::vgu_trunk_buffers [linsert $::vgu_trunk_buffers 0 [$buffer getName]]
-  set net [[$buffer findITerm A] getNet]
-  set ::vgu_trunk_nets [linsert $::vgu_trunk_nets 0 [$net getName]]
+set ::vgu_trunk_nets [list [$mux_out getName]]
+for {set stage 0} {$stage < $stages} {incr stage} {
+  set share [expr {double($stage) / ($stages - 1)}]
+  set x [expr {$mux_x + 1.0 + $share * ($centre_x - $mux_x - 1.0)}]
+  set y [expr {$mux_y + 0.5 + $share * ($centre_y - $mux_y - 0.5)}]
+  set net [clock_buffer clock_trunk_$stage $trunk_buffer $x $y $net]
+  lappend ::vgu_trunk_nets [$net getName]
 }
-utl::info FLW 953 [format "clock trunk of %d %s from (%.1f, %.1f) to (%.1f, %.1f) um, root net %s" \
-  $stages $::env(VGU_TRUNK_BUFFER) $mux_x $mux_y $target_x $target_y $::vgu_tree_root]
+set root $net
+set ::vgu_tree_root [$root getName]
+utl::info FLW 953 [format "clock trunk of %d %s from (%.1f, %.1f) to (%.1f, %.1f) um" \
+  $stages $trunk_buffer $mux_x $mux_y $centre_x $centre_y]
+
+# H-TREE
+# One level across the logic to the centre of each half, and from there a fishbone to the taps,
+# each at the centre of a region a quarter of the core wide and VGU_TAP_ROWS rows high. The arms
+# differ by the row pitch only.
+set tree_buffer $::env(VGU_TREE_BUFFER)
+set ::vgu_tap_nets {}
+set taps {}
+foreach side {0 1} {
+  set half_x [expr {$centre_x + ($side - 0.5) * 2.0 * $column_width}]
+  set half [clock_buffer clock_half_$side $tree_buffer $half_x $centre_y $root]
+  lappend ::vgu_trunk_nets [$half getName]
+  foreach offset {0 1} {
+    set column [expr {2 * $side + $offset}]
+    set x [expr {$half_x + ($offset - 0.5) * $column_width}]
+    for {set row 0} {$row < $rows} {incr row} {
+      set y [expr {$array_top + ($row + 0.5) * $row_height}]
+      set tap [clock_buffer clock_tap_${column}_$row $::env(VGU_TAP_BUFFER) $x $y $half]
+      lappend ::vgu_tap_nets [$tap getName]
+      dict set taps "$column $row" [list $x $y $tap]
+    }
+  }
+}
+
+proc tap_of {x y} {
+  upvar column_width width left left array_top bottom row_height height rows rows
+  set column [expr {min(3, max(0, int(floor(($x - $left) / $width))))}]
+  list $column [expr {min($rows - 1, max(0, int(floor(($y - $bottom) / $height))))}]
+}
+
+proc term_xy {term} {
+  set box [[$term getInst] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# A branch cell goes from the tap a share VGU_BRANCH_REACH of the way towards its registers, so that
+# the cells of one tap spread out and the strong tap buffer drives part of the way.
+proc place_branch {inst tap_x tap_y loads} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach term $loads {
+    lassign [term_xy $term] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set reach $::env(VGU_BRANCH_REACH)
+  set x [expr {$tap_x + $reach * ($sum_x / [llength $loads] - $tap_x)}]
+  set y [expr {$tap_y + $reach * ($sum_y / [llength $loads] - $tap_y)}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+# GATES AT THE TAPS
+# Each clock gate hangs on the tap of its registers. A gate whose registers spread over several
+# regions is cloned at each tap that has at least VGU_GATE_MIN of them, and the clones share its
+# enables. Fewer registers than that go to the nearest clone.
+set gate_min $::env(VGU_GATE_MIN)
+set ::vgu_branch_nets {}
+set ungated {}
+set clones 0
+foreach term $sinks {
+  set inst [$term getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    dict lappend ungated [tap_of {*}[term_xy $term]] $term
+    continue
+  }
+  set output [[$inst findITerm GCLK] getNet]
+  set groups {}
+  foreach load [$output getITerms] {
+    if {[$load isInputSignal]} { dict lappend groups [tap_of {*}[term_xy $load]] $load }
+  }
+  set sizes [lmap key [dict keys $groups] { list [llength [dict get $groups $key]] $key }]
+  set kept {}
+  foreach entry [lsort -integer -decreasing -index 0 $sizes] {
+    lassign $entry size key
+    if {![llength $kept] || $size >= $gate_min} { lappend kept $key }
+  }
+  foreach key [dict keys $groups] {
+    if {$key in $kept} continue
+    lassign [dict get $taps $key] x y
+    set nearest [lindex $kept 0]
+    set distance 1e30
+    foreach other $kept {
+      lassign [dict get $taps $other] other_x other_y
+      set d [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$d < $distance} { set distance $d; set nearest $other }
+    }
+    dict set groups $nearest [concat [dict get $groups $nearest] [dict get $groups $key]]
+  }
+  # A group larger than VGU_LEAF_GROUP is split in strips, each with a clone of its own, since the
+  # builder gives a larger group a third level (fill row gate: 22 ps later than the rest).
+  set branches {}
+  foreach key $kept {
+    set members [lsort -real -index 0 [lmap term [dict get $groups $key] { list [lindex [term_xy $term] 0] $term }]]
+    set parts [expr {int(ceil([llength $members] / double($::env(VGU_LEAF_GROUP))))}]
+    for {set part 0} {$part < $parts} {incr part} {
+      set first [expr {$part * [llength $members] / $parts}]
+      set last [expr {($part + 1) * [llength $members] / $parts - 1}]
+      lappend branches [list $key [lmap entry [lrange $members $first $last] { lindex $entry 1 }]]
+    }
+  }
+  set index 0
+  foreach branch $branches {
+    lassign $branch key loads
+    lassign [dict get $taps $key] x y tap
+    if {$index == 0} {
+      set gate $inst
+      set net $output
+    } else {
+      set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_clone_$index"]
+      foreach pin {ENA SE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$output getName]_clone_$index"]
+      $net setSigType CLOCK
+      [$gate findITerm GCLK] connect $net
+      foreach load $loads {
+        $load disconnect
+        $load connect $net
+      }
+      incr clones
+    }
+    [$gate findITerm CLK] connect $tap
+    place_branch $gate $x $y $loads
+    lappend ::vgu_branch_nets [$net getName]
+    incr index
+  }
+}
+utl::info FLW 959 "[llength $::vgu_branch_nets] clock gates at the taps, $clones of them clones"
+
+# UNGATED REGISTERS
+# In groups of at most VGU_LEAF_GROUP, strips across the region, each behind a buffer at the tap
+# that stands in for a clock gate's delay, so that gated and ungated registers see the same
+# stages below the tap.
+set group_size $::env(VGU_LEAF_GROUP)
+set branch_buffer $::env(VGU_BRANCH_BUFFER)
+dict for {key members} $ungated {
+  lassign [dict get $taps $key] x y tap
+  set members [lsort -real -index 0 [lmap term $members { list [lindex [term_xy $term] 0] $term }]]
+  set groups [expr {int(ceil([llength $members] / double($group_size)))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set first [expr {$group * [llength $members] / $groups}]
+    set last [expr {($group + 1) * [llength $members] / $groups - 1}]
+    set loads [lmap entry [lrange $members $first $last] { lindex $entry 1 }]
+    set net [clock_buffer clock_branch_[join $key _]_$group $branch_buffer $x $y $tap]
+    foreach term $loads {
+      $term connect $net
+    }
+    place_branch [[$net getFirstOutput] getInst] $x $y $loads
+    lappend ::vgu_branch_nets [$net getName]
+  }
+}
+utl::info FLW 961 "[llength $::vgu_branch_nets] branches below [llength $::vgu_tap_nets] taps"
+
+# ARRAY TREE
+# The SRAMs take a small H-tree of their own from the root, down to one buffer in each pin
+# channel and from there to one buffer beside each clock pin. It has one stage fewer than the
+# register tree, so that the SRAMs are clocked ahead of the registers that feed them.
+set channels {}
+foreach entry [lsort -real -index 2 $::vgu_sram_clocks] {
+  lassign $entry name pin x y
+  if {[llength $channels] && $x - [lindex $channels end 0] < 20} {
+    lset channels end 1 [concat [lindex $channels end 1] [list $entry]]
+  } else {
+    lappend channels [list $x [list $entry]]
+  }
+}
+if {[llength $channels] != 4} {
+  utl::error FLW 954 "the SRAM clock pins form [llength $channels] channels, not 4"
+}
+set array_y [expr {$array_top + 1.0}]
+set array_net [clock_buffer clock_array $tree_buffer $centre_x $array_y $root]
+lappend ::vgu_trunk_nets [$array_net getName]
+set count 0
+foreach pair {0 1} {
+  set pair_x [expr {([lindex $channels [expr {2 * $pair}] 0] + [lindex $channels [expr {2 * $pair + 1}] 0]) / 2.0}]
+  set pair_net [clock_buffer clock_array_$pair $tree_buffer $pair_x $array_y $array_net]
+  lappend ::vgu_trunk_nets [$pair_net getName]
+  foreach channel [lrange $channels [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+    lassign $channel channel_x members
+    set channel_y [expr {[tcl::mathop::+ {*}[lmap entry $members { lindex $entry 3 }]] / [llength $members]}]
+    set channel_net [clock_buffer clock_channel_[expr {$count / 4}] $tree_buffer $channel_x $channel_y $pair_net]
+    foreach entry $members {
+      lassign $entry name pin x y
+      # Beside the pin, 2 um into the channel, so that the 25 fF pin hangs on a short wire.
+      set side [expr {$x < $channel_x ? 1 : -1}]
+      set net [clock_buffer sram_clock_buffer_$count $::env(VGU_SRAM_CLOCK_BUFFER) [expr {$x + 2.0 * $side}] $y $channel_net]
+      [[$block findInst $name] findITerm $pin] connect $net
+      incr count
+    }
+  }
+}
 
 # TRUNK RULE
-# Double width and spacing on the routing layers that the trunk can take.
-create_ndr -name clock_trunk -width {M4:M7 2x} -spacing {M4:M7 2x}
+# Double width and spacing for the trunk, the H-tree and the array tree, which carry long wires.
+create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
 foreach name $::vgu_trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
 }
+
+# LEGAL AND FIXED
+# The builder moves the driver of each listed net to the centre of its registers, so the branch
+# cells, like the rest of the designed tree, are legalized here and held FIRM until the tree is
+# built.
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+set ::vgu_fixed_cells {}
+foreach name [concat $::vgu_trunk_nets $::vgu_tap_nets $::vgu_branch_nets] {
+  set driver [[$block findNet $name] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  [$driver getInst] setPlacementStatus FIRM
+  lappend ::vgu_fixed_cells [[$driver getInst] getName]
+}
+foreach entry $::vgu_sram_clocks {
+  lassign $entry name pin
+  set driver [[[[$block findInst $name] findITerm $pin] getNet] getFirstOutput]
+  [$driver getInst] setPlacementStatus FIRM
+  lappend ::vgu_fixed_cells [[$driver getInst] getName]
+}
+
+# LOCAL TREES
+# The builder makes a tree below each branch only. Without the list it would buffer the trunk and
+# the H-tree again, and a gate's registers get a tree only when its output net is listed.
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $::vgu_branch_nets " "]]]

@@ -71,21 +71,28 @@ export SETUP_SLACK_MARGIN = 0
 export PRE_CTS_TCL        = $(VGU_ROOT)/flow/clock_trunk.tcl
 export POST_CTS_TCL       = $(VGU_ROOT)/flow/clock_repair.tcl
 export VGU_FLOW_SDC       = $(VGU_ROOT)/constraints/vgu_flow.sdc
+# Trunk and H-tree, 16 taps in four rows
 export VGU_TRUNK_STAGES   = 3
-export VGU_TRUNK_BUFFER   = BUFx16f_ASAP7_75t_L
-export VGU_GATE_GROUP     = 64
-export VGU_SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
-# One SLVT BUFx12f at the slow corner (ps), the step of the balance between gated and ungated branches
-export VGU_BALANCE_STEP   = 14
-# The SRAM taps sit 30 to 55 ps ahead of the mean register arrival, for the tap buffer and its wire.
-export VGU_SRAM_TAP_EARLY = 55
-export VGU_SRAM_TAP_LATE  = 30
+export VGU_TRUNK_BUFFER   = BUFx16f_ASAP7_75t_SL
+export VGU_TREE_BUFFER    = BUFx16f_ASAP7_75t_SL
+export VGU_TAP_ROWS       = 4
+export VGU_TAP_BUFFER     = BUFx16f_ASAP7_75t_SL
+# Branches at the taps
+export VGU_BRANCH_BUFFER  = BUFx12f_ASAP7_75t_SL
+export VGU_BRANCH_REACH   = 0.3
+export VGU_GATE_MIN       = 8
+export VGU_LEAF_GROUP     = 64
+# Dead band of the branch balance at the slow corner (ps), about one size step of a root buffer
+export VGU_BALANCE_STEP   = 6
+# A BUFx4f beside each SRAM clock pin puts the SRAMs about 25 to 35 ps ahead of the register median.
+export VGU_SRAM_CLOCK_BUFFER = BUFx4f_ASAP7_75t_SL
 # Timing is repaired in POST_CTS_TCL, once the SDC has been read against the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
+# The builder makes only the local trees below the branches, whose nets clock_trunk.tcl adds with
+# -clk_nets. Its own rule stays off them, since repair and global route have failed on it in this kit.
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
-  -macro_clustering_size 16 -macro_clustering_max_diameter 60 \
-  -repair_clock_nets -root_buf BUFx12f_ASAP7_75t_L -tree_buf BUFx12f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  -apply_ndr none -root_buf BUFx12f_ASAP7_75t_SL -tree_buf BUFx12f_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL  = $(VGU_ROOT)/flow/route_layers.tcl
