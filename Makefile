@@ -77,7 +77,7 @@ $(STAMPS)/grt.key: KEY = cat $(STAMPS)/cts.done; sha256sum flow/route_layers.tcl
   $(call section,ROUTING)
 $(STAMPS)/route.key: KEY = cat $(STAMPS)/grt.done; sha256sum flow/detail_route.tcl; $(call section,ROUTING)
 $(STAMPS)/eco.key: KEY = cat $(STAMPS)/route.done; sha256sum flow/eco_extract.tcl flow/eco.tcl flow/final_rc.tcl flow/detail_route.tcl \
-  flow/route_layers.tcl; $(call section,ECO)
+  flow/route_layers.tcl; $(call section,ECO); echo "skip $(SKIP_ECO)"
 $(STAMPS)/final.key: KEY = cat $(STAMPS)/eco.done; sha256sum flow/final_rc.tcl flow/final_timing.tcl; \
   $(call section,FINISHING)
 
@@ -116,8 +116,13 @@ $(STAMPS)/route.done: $(STAMPS)/grt.done $(STAMPS)/route.key
 	cp $(STAMPS)/route.key $@
 
 # ECO on the routed database. The route stage's database is kept as 5_route_pre_eco.odb, and it is
-# copied again whenever 5_route.odb is not the ECO's own output.
+# copied again whenever 5_route.odb is not the ECO's own output. SKIP_ECO=1 passes the routed
+# database on as it is, for a run whose routed timing needs no repair.
+SKIP_ECO ?= 0
 $(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.key
+ifeq ($(SKIP_ECO),1)
+	@echo "ECO skipped (SKIP_ECO=1): the final stage takes 5_route.odb as routed"
+else
 	if ! (cd $(RESULTS) && sha256sum --status -c 5_4_eco.sha256 2>/dev/null); then \
 	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_pre_eco.odb; cp $(RESULTS)/5_route.sdc $(RESULTS)/5_route_pre_eco.sdc; \
 	  rm -f $(RESULTS)/5_route_pre_eco.spef; fi
@@ -126,6 +131,7 @@ $(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.key
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
 	cd $(RESULTS) && sha256sum 5_route.odb > 5_4_eco.sha256
+endif
 	cp $(STAMPS)/eco.key $@
 
 # Fill, the final database with its report, and the GDS

@@ -93,7 +93,7 @@ Findings
      - The pair match path (candidate keys, 11-bit compare, ``pair_match``) was budgeted at 887 of 909 ps without derates. The 5% derate on the added wire and logic (about 8 ps) and on the clock branches below their split (about 27 ps) puts it at about -13 ps, and a bank number encoded from the one-hot ``won_bank`` or ``lost_bank`` adds two levels (about -60 ps).
      - medium
      - The path is budgeted with the derates, and the keys must arrive within 650 ps of the clock. Each window entry's bank number (``entry_upper``, ``entry_bank``) is selected in parallel with the one-hot bank, and the reset clear is one more input of the comparator's AND tree, so neither adds a level.
-     - the final revision's routed sign-off run (``slack`` at SS on the paths into ``pair_match``), and the assertion in ``vgu`` that ``same_request`` equals the compare of the request registers, in every bench run on the final RTL
+     - the final revision's routed sign-off run (``signoff/vgu_final.toml``, ``slack`` at SS on the paths into ``pair_match``), and the assertion in ``vgu`` that ``same_request`` equals the compare of the request registers, in every bench run on the final RTL
    * - F2
      - The grant loop estimate left out the derates. With them the final revision keeps about 12.5 ps, not the 40 ps allowed, and the base's own estimate comes to about 96.5 ps against its 120 ps target.
      - medium
@@ -103,12 +103,12 @@ Findings
      - The interface said that same-word requests that do not share a grant are each served on their own, which is false for requests presented again. At bank ``b`` with the pointer at 2, lanes 1 (word 5), 3 (word 9) and 4 (word 5) request in cycle ``C`` and lane 3 wins. In ``C + 1`` lanes 1 and 4 present word 5 again, lane 4 wins and lane 1 joins.
      - medium
      - The interface states the rule for each cycle: two requests for one word share a grant in every cycle in which both are present and one of them wins, and in no other cycle. This case is its example.
-     - bench ``+test=coalesce_pair +coalescing``, with this case (pointer 2, lanes 1, 3 and 4) among its cases
+     - bench ``+test=coalesce_pair +coalescing``, whose run of the interface's example at pointer 2 contains this case
    * - F4
      - The basis of the 46% outline target was not defined, and the plan's figures disagreed. With synthesized cells, scan flops, SRAMs and taps the base is at 43.2% and the final revision at 45.0%. Routed, the base is at 46.6% (r10) and the final revision is estimated at 48.3%. The plan said that the final revision lands just under 46%.
      - medium
-     - The outline's utilization is defined on synthesized cells with scan, SRAMs and taps, where the final revision is at 45.0%. The routed figure is given as an expected one.
-     - the final revision's synthesis (cell area with scan against 7,463 um2) and the areas of its routed sign-off run (``placement``)
+     - The outline's utilization is defined on synthesized cells with scan, SRAMs and taps, where the final revision was planned at 45.0%. The routed figure is given as an expected one.
+     - the flow's synthesis of the final RTL (6,901 um2 without scan, about 45.1% with it, in the plan's Area table) and the areas of the final revision's routed sign-off run (``placement``)
    * - F5
      - (a) The plan gave two figures for the coalescing reserve, 110 ps and 120 ps. (b) Each winner bit gains seven loads (about 10 ps), which also slow the SRAM address and enable paths. (c) ``pair_match`` exists only for ``w < l``, but the grant rule reads ``same_request[w][l]`` with ``w > l``. (d) The grant AND-OR was given as a lane OR grown from 16 to 64 inputs, not in the form that the arbiter builds. (e) r10's launching clock at 389 ps is over the 350 ps insertion limit.
      - low

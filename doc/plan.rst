@@ -209,10 +209,21 @@ The loop is one cycle by design and spans the macro array (lane 0's window to ba
 To keep it short, each window entry's eligibility (its gather owns the half and its word is below the watermark) is computed a cycle ahead from registered copies of the half contexts.
 The arbiter then only masks its requests with the fill, rotates them and picks one, and the window chooses between two precomputed next requests with the grant.
 
-At SS the cycle is 909 ps, less 27 ps of setup uncertainty and 5% derates.
-The final revision adds an AND-OR after the winner, about 80 ps at SS (see Final revision).
-The base's target is 120 ps of setup slack on the loop at SS on the routed layout, which leaves the final revision 40 ps for its own placement and routing.
+At SS the cycle is 909 ps, less 27 ps of setup uncertainty.
+The timing constraints derate every cell and net by 5% (1.05 late, 0.95 early), on the clock paths too, so every figure of this budget is taken with the derates.
+The final revision adds an AND-OR after the winner, 80 ps at SS without derate and 84 ps with it (see Final revision).
+The base's target is 120 ps of setup slack on the loop at SS on the routed layout, as the timing reports read it with the derates.
+This is the one reserve for coalescing, and it leaves the final revision 36 ps for its own placement and routing.
 Cells on the loop may use SLVT.
+
+The first estimate of the loop (124 ps of slack at SS in LVT) left out the derates.
+With them it comes to about 96.5 ps, 23.5 ps short of the target, and the final revision built on it would keep about 12.5 ps, not 40 ps.
+The target stays at 120 ps.
+The missing 23.5 ps has to come from SLVT and sizing on the loop and from the clock relation below.
+
+A loop path starts at one lane's request register and ends at the request registers of another lane, and in the final revision also at ``lane_granted``.
+The derates act on the two registers' clock paths below the last buffer that they share, late on the launch side and early on the capture side, so every 100 ps of clock path below that split costs about 10 ps of slack.
+The request registers of all eight lanes and ``lane_granted`` must therefore be clocked from one branch of the tree that splits close to the sinks.
 
 Read path
 ~~~~~~~~~
@@ -234,7 +245,8 @@ Outline
 ~~~~~~~
 
 The outline is a rectangle of about 1.8:1 with its long edge north, fixed at RTL freeze for 46% utilization with the final revision.
-It is derived from the base's placed cell area ``A``, about 8% more logic for the final revision, and 16 macros of 16.72 x 21.6 um (5,778 um2 together):
+Utilization here is the synthesized cell area with the scan flops, plus the SRAMs and the well taps, over the core area.
+It is derived from the base's cell area ``A`` on that basis, about 8% more logic for the final revision, and 16 macros of 16.72 x 21.6 um (5,778 um2 together):
 
 ``core area = (1.08 x A + 5,778 um2) / 0.46``
 
@@ -257,8 +269,11 @@ It was derived from 6,340 um2 of synthesized cells (r08's synthesis, whose RTL w
    * - final revision, base plus 8%
      - 7,463 um2, 45.0% with the SRAMs and taps
 
-The core height is rounded up to whole rows of 2.16 um, so the final revision lands just under 46%.
+The core height is rounded up to whole rows of 2.16 um.
+The final revision was thus planned under the 46% target, and its first synthesis is given under Area in Final revision.
 Hold buffers and the clock tree come on top of these figures after placement (see the run records).
+Routed, the base is at 46.6% (r10, 8,035 um2 of cells), and the final revision is expected at about 48.3% with the planned 8%.
+The routed figures are not the outline's basis, and the final revision's is an expected figure.
 
 Macro array
 ~~~~~~~~~~~
@@ -324,16 +339,83 @@ Clock tree
 ~~~~~~~~~~
 
 The clock enters at the southwest corner, where the core's clock spine ends.
-Insertion delay must stay at or below 350 ps and skew at or below 80 ps at every corner, to balance with the lanes and the sequencer.
-The farthest sinks are about 340 um of wire from the pin.
-An LVT tree would come to about 360 to 380 ps at SS, so the plan is:
+Insertion delay must stay at or below 350 ps and skew at or below 80 ps at every corner and in both modes, to balance with the lanes and the sequencer.
+Routing has added up to 30 ps to the tree database's figures, so we build to about 320 ps and 60 ps at SS on the tree database.
+The tree is designed, and the tree builder only makes the local trees at its ends:
 
-* a trunk on M6 and M7 with a double-width rule from the mux to the centre of the logic above the array, at most 80 ps,
-* an H-tree of strong buffers feeding local trees of three levels,
-* the SRAM clock pins on the register tree, not on a macro tree of their own,
-* clock buffers and gates swapped to SLVT after the tree is built, flops left in LVT (7,000 SLVT flops would use most of the 25% SLVT share),
-* the builder's chain of delay buffers above the ungated registers shortened, one buffer at a time, until their mean arrival at SS is within half a buffer (7 ps) of the gated registers' mean, because the builder's own delay model overestimates the gated branches,
-* each SRAM clock buffer placed in its channel halfway between the SRAM's clock pin and its tap on the register tree.
+* The clock mux drives a trunk of three BUFx16f on the straight line to the centre of the logic above the array, about 200 um, with double width and spacing on M4 to M7.
+* At the trunk's end one buffer goes to the centre of each half of the logic, and from there a fishbone goes to eight taps.
+  The 16 taps sit at the centres of regions a quarter of the core wide and a quarter of the logic high (58 by 21 um), so the arms of a half differ by the row pitch only.
+* Each tap drives one branch cell for every clock gate that has registers in its region, and one BUFx12f for every strip of at most 64 ungated registers.
+  The buffer stands in for a gate's delay, so that gated and ungated registers pass the same stages below the tap.
+* A gate whose registers lie in several regions is cloned at each tap that has 8 or more of them, and a group of more than 64 registers is split into strips with a clone each.
+  The clones share the gate's ``ENA`` and ``SE`` nets.
+  The fill row gate becomes 11 gates, and 198 gates hang on the taps in all, 60 of them clones.
+* A branch cell is placed 30% of the way from its tap towards its registers, and it is held in place while the tree builder makes a root buffer and one level of leaf buffers below it.
+* The root buffer of each branch is then resized (BUFx4 to BUFx16f), and a late gate is upsized up to ICGx5, until the mean arrival of every branch at SS is within 6 ps of the median.
+* The SRAMs have a tree of their own from the trunk's end: one buffer above the middle of the array, one over each pair of pin channels, one in each channel, and one BUFx4f beside each clock pin.
+  It has one stage fewer than the register tree, so the SRAMs are clocked ahead of the registers that feed them, which their 50 ps input hold needs.
+* All clock cells are SLVT, and flops stay LVT (7,000 SLVT flops would use most of the 25% SLVT share).
+
+Budget at SS, func mode, on the path to the latest register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - delay (ps)
+     - arrival (ps)
+   * - port and clock mux
+     - port driver, AO21x2
+     - 25
+     - 25
+   * - trunk
+     - 3 BUFx16f over about 200 um
+     - 118
+     - 143
+   * - distribution
+     - half buffer and tap buffer (BUFx16f), fishbone wire
+     - 101
+     - 244
+   * - clock gate
+     - tap wire and gate (ICGx5 after the balance)
+     - 42
+     - 286
+   * - leaf
+     - root buffer and leaf buffer from the builder
+     - 44
+     - 330
+   * - wire
+     - leaf buffer to the register
+     - 2
+     - 332
+
+The ungated branches pass a BUFx12f in place of the gate and arrive within the same balance band.
+
+The skew at SS is the latest register less the earliest SRAM:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ps
+   * - earliest SRAM (bank 8, 281.6 ps) to the register median (316.1 ps)
+     - 34.5
+   * - register median to the latest branch mean (331.0 ps)
+     - 14.9
+   * - latest branch mean to its latest register
+     - 0.9
+   * - skew
+     - 50.3
+
+The branch means span 301.8 to 331.0 ps after the balance.
+The latest register is 12 ps over the 320 ps target, and shift mode adds 13 ps to that (345.2 ps), so the routed tree may come close to the limit.
+The SRAMs are clocked 26 to 36 ps ahead of the mean of the registers that feed them (318 ps).
+The grant loop's request registers and the ungated lane issue registers lie within 23 ps of each other (302.0 to 324.7 ps), and lane 3's request registers are 4.4 ps later than lane 6's on average.
+
+In shift mode ``scan_clk`` reaches the mux output 13 ps after ``clk`` would, and every arrival moves by that much.
+At the typical and fast corners the tree scales down with the cells.
 
 Registers on port paths must lie within about 45 ps of the mean clock arrival, because the port budgets count from it.
 
@@ -389,17 +471,18 @@ The read crossbar and the reorder buffers are not changed.
 Comparison a cycle ahead
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The base was planned with 110 ps of the grant loop kept for a word comparison and an AND-OR after the winner.
+The base was planned to keep 120 ps of the grant loop for coalescing (see Grant loop under Budgets).
 The routed base has no such reserve, since its loop is at -30.5 ps at SS (r10).
 We therefore take the comparison off the loop and make it a cycle ahead, as the eligibility is.
 
 Each window prepares both of its possible next requests before the grant arrives (``won_bank``, ``won_word`` and ``lost_bank``, ``lost_word``), and the grant only selects one of them into the request registers.
 We compare these candidates between lanes in the same cycle, register the result for each combination of the two lanes' grants, and let the registered grants pick one at the start of the next cycle:
 
-* Each lane gives ``vgu_request_match`` two keys, ``won_key`` and ``lost_key``. A key is a valid bit, the bank number (half and bank, 4 bits) and the word (7 bits), taken from the same choices as ``won_bank`` and ``won_word``. The keys are taken ahead of the reset clear of the choices, so that the reset fan-out stays off the comparators.
-* For each of the 28 pairs of lanes ``w < l``, four comparators match won against won, won against lost, lost against won and lost against lost. A match needs both keys valid and all 11 bits equal. The four results are registered in ``pair_match``.
+* Each lane gives ``vgu_request_match`` two keys, ``won_key`` and ``lost_key``. A key is a valid bit, the bank number (half and bank, 4 bits) and the word (7 bits), taken from the same choices as ``won_bank`` and ``won_word``. The keys are taken ahead of the reset clear of the choices, so that the reset fan-out stays off the comparators. The word select is shared: ``won_word`` is the key's word with the reset clear after the select.
+* Every window entry already holds its bank number in registers (``entry_upper`` and ``entry_bank``). The key's bank number is selected from them by the same choice that selects the one-hot ``won_bank``, in parallel with it. Encoding it from the one-hot bank would add two levels (about 60 ps) to the pair match path.
+* For each of the 28 pairs of lanes ``w < l``, four comparators match won against won, won against lost, lost against won and lost against lost. A match needs both keys valid, all 11 bits equal and reset low. The four results are registered in ``pair_match``. The reset clear is one more input of the comparator's AND tree (14 inputs, still two levels of four-input gates) and adds no level.
 * ``lane_granted`` registers each lane's ``lane_grant``, at the same edge as the request registers that the grant selects.
-* In the next cycle ``same_request[w][l]`` is the entry of ``pair_match`` that ``lane_granted[w]`` and ``lane_granted[l]`` pick.
+* In the next cycle ``same_request[w][l]`` for ``w < l`` is the entry of ``pair_match[w][l]`` that ``lane_granted[w]`` and ``lane_granted[l]`` pick. For ``w > l`` it is ``same_request[l][w]``, the entry of ``pair_match[l][w]`` picked by the same two grant bits in swapped order (``lane_granted[l]`` first), so the 28 nets serve both orders. ``same_request`` is symmetric and zero on the diagonal.
 * Arbiter ``b`` keeps the base's winner, pointer and SRAM drive. Only its grant output changes: lane ``l`` is granted when it is the winner, or when some other lane ``w`` is the winner and ``same_request[w][l]`` is high.
 
 One matrix serves all 16 banks.
@@ -430,7 +513,7 @@ A lane requests one bank at a time and the match includes the bank, so the row o
      - the lanes granted at bank ``b``, the bank's lane mask
 
 ``same_request[w][l]`` must equal the comparison of the registered requests (``request_valid``, ``request_bank`` and ``request_word`` of both lanes) in every cycle, reset included.
-The final revision's testbench must assert this, and ``grant[b]`` against the rule of the interface document, so that a wrong pick of ``pair_match`` is caught at the registers and not only as a late result.
+An assertion in ``vgu`` checks this at every edge from the first reset on, and the final revision's testbench checks ``grant[b]`` against the rule of the interface document, so that a wrong pick of ``pair_match`` is caught at the registers and not only as a late result.
 
 Crossbar with the lane masks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -448,19 +531,27 @@ Placement
 * Each ``same_request`` net goes to all 16 arbiters, with two AND-OR inputs in each.
 * The grant AND-OR of each arbiter sits with its winner logic.
 * The macro array, pins, power grid and clock structure are the base's, taken from its floorplan database. The floorplan comparison of the two revisions checks the pins and macros.
-* The 120 new registers are ungated. They join the ungated register tree and the 16 scan chains.
+* The 120 new registers are ungated and join the 16 scan chains. ``pair_match`` is on the ungated register tree. ``lane_granted`` ends loop paths and is clocked from the branch of the request registers (see Grant loop under Budgets).
 
 Grant loop with coalescing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On the loop the final revision adds only the grant's AND-OR after the winner.
-The flow excludes the ``xp`` cells, so this is an AOI22 over two products and one more four-input level in the OR of a lane's grants over the banks, which grows from 16 to 64 inputs.
-The SLVT tables at SS give about 28 ps for the AOI22x1 and 42 ps for the AND4x1 (40 ps input slew, 3 fF).
-The winner also drives seven more gate inputs, about 10 ps.
-We budget 80 ps.
+On the loop the final revision adds only the grant's AND-OR after the winner, in each arbiter.
+For bank ``b`` and lane ``l``, with ``winner[b]`` the base's one-hot winner:
 
-The SRAM address and chip enable still come from the winner alone, so the loop's paths to the SRAM pins do not change.
-Every path through a grant output gets the 80 ps, from the request registers and from the fill's row register (``bank_write``) alike.
+``grant[b][l] = winner[b][l] | OR over w != l of (winner[b][w] & same_request[w][l])``
+
+These are the 16 x 8 grant bits, 8 terms each.
+The flow excludes the ``xp`` cells, so a grant bit is one level of AOI22 (AOI21 for the pair that holds the winner's own bit) and a four-input NAND.
+``lane_grant[l]`` stays the OR of lane ``l``'s grant bits over the 16 banks, as in the base.
+The SLVT tables at SS give about 28 ps for the AOI22x1 and 42 ps for the four-input level (40 ps input slew, 3 fF).
+Each winner bit also drives seven more gate inputs, one in each other lane's grant bit, about 10 ps.
+We budget 80 ps, 84 ps with the derate.
+
+The SRAM address and chip enable still come from the winner alone, but the winner's seven new loads slow those paths by the same 10 ps.
+We leave the AND-OR branch unbuffered, because a buffer would put its own delay on the loop.
+The paths to the SRAM pins carry the 10 ps and are checked with the loop in the final revision's timing.
+Every path through a grant output gets the 84 ps, from the request registers and from the fill's row register (``bank_write``) alike.
 ``same_request`` reaches the AND-OR about 230 ps after the clock (a register, the select and the wire along the arbiters), while the winner of r10's worst loop path arrives 404 ps after its clock, so the matrix is not on the loop's critical path.
 
 .. list-table::
@@ -470,16 +561,18 @@ Every path through a grant output gets the 80 ps, from the request registers and
      - ps
    * - base, r10
      - -30.5
-   * - added by coalescing
-     - -80
+   * - added by coalescing, with the derate
+     - -84
    * - final revision on r10's implementation
-     - about -110
+     - about -115
    * - request register with the drive for its routed load (r10: SDFHx1, 154 ps clock to output into 22 fF)
      - about +75
    * - launching register clocked with the capturing one (r10: 79 ps later)
      - up to +79
 
 This is the reserve that the base's grant loop must keep (see Grant loop under Budgets), and the two causes that r10 found are worth about 150 ps.
+r10's clocks are no basis for the final revision, though, since the launching clock of that path arrives at 388 ps, over the 350 ps insertion limit.
+The final revision relies on the base's tree being rebalanced within the limits, with the request registers and ``lane_granted`` on one branch.
 The final revision's own build repairs its loop against the full period (``VGU_GRANT_MARGIN`` of 0), since nothing is added after it.
 
 Pair match path
@@ -492,23 +585,32 @@ The comparators add one path that is not in the loop, from the window's choice l
 
    * - step at SS
      - ps
-   * - clock to the candidate keys
-     - 680
+   * - clock to the candidate keys, derated
+     - 650
    * - wire to the pair's comparators, up to about 100 um, buffered
      - 45
-   * - XNOR2, then two AND levels over 13 inputs
+   * - XNOR2, then two AND levels over 14 inputs (11 bit matches, two valid bits, reset)
      - 110
+   * - 5% derate on the wire and the comparator
+     - 8
+   * - clock derate on the launching and capturing branches below their split
+     - 27
    * - setup
      - 25
    * - uncertainty
      - 27
    * - total, of 909
-     - 887
+     - 892
+
+The keys must arrive within 650 ps of the launching clock, which leaves 17 ps.
+At 680 ps the path would be at about -13 ps once the derates are counted, and at about -73 ps with a bank number encoded from the one-hot bank.
 
 On r10 the candidates reach the request registers' select 700 to 760 ps after the launching clock (``won_word`` at 1,086 to 1,145 ps, launched at 389 ps), and the launching registers (``oldest_slot`` in the reorder buffers) are clocked 81 ps after the capturing ones.
+That launching clock is over the 350 ps insertion limit, so r10's clocks are no basis here either, and the final revision relies on the base's rebalanced tree.
 The base only needed this logic to meet the select, with 7 to 25 ps to spare, so it was left in LVT and RVT.
-To meet the table, the final revision's repair must take 20 to 80 ps off it with balanced clocks, or 100 to 160 ps with r10's clocks, by SLVT and sizing over its twelve or so levels.
-The worst ``lost_word`` path of r10 starts at the reset register and crosses its fan-out tree (500 to 890 ps); since the keys are taken ahead of the reset clear and ``pair_match`` is cleared by the reset itself, that path does not reach the comparators.
+To meet the table, the final revision's repair must take 50 to 110 ps off it with balanced clocks, or 130 to 190 ps with r10's clocks, by SLVT and sizing over its twelve or so levels.
+The worst ``lost_word`` path of r10 starts at the reset register and crosses its fan-out tree (500 to 890 ps).
+The keys are taken ahead of the reset clear, so that path does not reach the comparators, and the reset enters ``pair_match`` only through its fan-out tree and the comparator's AND tree.
 
 Area
 ~~~~
@@ -550,10 +652,40 @@ Area
      - 490
 
 The 490 um2 are 7% of the base's 6,911 um2, inside the 8% for which the outline was sized (7,463 um2, 45.0% with the SRAMs and taps).
-Routed, the base's 8,035 um2 (46.6%, r10) would become about 8,550 um2, about 48%.
+
+The flow's synthesis of the final RTL (SRAMs left out of the areas) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - base (um2)
+     - final revision (um2)
+   * - ``vgu_request_match``
+     -
+     - 339.9
+   * - ``vgu_bank_arbiter``, 16
+     - 362.8
+     - 449.5
+   * - ``vgu_lane_issue``, 8
+     - 2,555.9
+     - 2,701.6
+   * - all cells
+     - 6,328.7
+     - 6,900.9
+   * - cell count, SRAMs included
+     - 47,130
+     - 51,516
+
+The matcher and the grant AND-OR come out close to the estimate.
+The windows grow by 146 um2 where 30 um2 were estimated for the keys' bank numbers.
+The cell mix of the whole window changes with the new selects (fewer AO22 and AO222 cells, more two- and three-input gates), so the growth is not in the selects alone.
+The final revision is thus 572 um2 (9.0%) above the base in synthesis, and about 7,480 um2 with the scan flops, 45.1% on the outline's basis.
+That is above the 8% allowance but still under the 46% target.
+Routed, it is expected at about 8,660 um2, 48.6%.
 
 Fallbacks
 ~~~~~~~~~
 
 * If the candidate keys cannot meet the pair match path, the registered requests are compared instead, in the grant cycle and in parallel with the round-robin pick. That needs 28 comparators in place of 112 and no ``pair_match``, but the comparison starts at the loop's own request registers and reaches the arbiters at about the same time as the winner, so the loop carries the later of the two before the AND-OR.
-* If the base's loop cannot reach 80 ps, each lane's coalesced grant can be computed the way the winner is, against a matrix of the lanes that would block it, formed at the start of the cycle from the pointer and ``same_request``. That adds no level to the loop but about 4,500 cells (about 600 um2) to the arbiters, beyond the 8% allowance.
+* If the base's loop cannot keep the 84 ps, each lane's coalesced grant can be computed the way the winner is, against a matrix of the lanes that would block it, formed at the start of the cycle from the pointer and ``same_request``. That adds no level to the loop but about 4,500 cells (about 600 um2) to the arbiters, beyond the 8% allowance.
