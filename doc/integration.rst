@@ -1,25 +1,62 @@
 VGU integration notes
 =====================
 
-These notes are for the core team that places the VGU.
+The VGU is one flat block in ASAP7 with 16 ``fakeram7_128x64`` SRAMs and about 58,000 cells, clocked at 1.1 GHz (``clk``, 909 ps).
+Its die is 237.168 x 131.760 um, with the core inset by 2.16 um on every side.
+We deliver it twice, as the base and as the final revision with same-word coalescing.
+Both revisions have the same outline, pins, SRAM places, power grid and clock structure, and the revision compare (``make compare-revisions``) fails on any difference in die, core, pins or SRAMs.
+They differ in the netlist and in everything timed on it: the SPEF, the Liberty models, the resolved constraints and the clock figures.
+
 The port behaviour is specified in the VGU interface document, and the structure and budgets in the VGU plan.
 
-Views
------
+Pins
+----
 
-The block is hardened flat, with its 16 SRAMs inside.
-The hand-off views are the GDS, the LEF abstract, a Liberty timing model for each corner, the netlist, the SPEF and the constraints by mode.
-They come from the routed base.
-Until the base is routed and signed off they are not available, and the figures in the README's status table say where the block stands.
+Every signal pin is 0.024 um wide and reaches 0.192 um in from the die edge, on a routing track, and neighbouring pins stand 0.144 um (three tracks) apart.
+The east edge has no pins.
+Coordinates are from the die's lower left corner, read from ``flow/pins.tcl`` and the routed database of r10.
 
-Placement in the core
----------------------
+.. list-table::
+   :header-rows: 1
 
-* The outline is a rectangle of about 1.8:1 with its long edge north. Its size is fixed at RTL freeze and is then the same for the base and the final revision.
-* The lane ports are on the north edge, lane 0 at the west end and lane 7 at the east end, so the block should sit with its north edge towards the lanes.
-* The sequencer channel and ``rst_n`` are on the west edge.
-* ``clk`` is at the southwest corner, where the core's clock spine ends, and the scan pins follow it along the south edge.
-* The SRAM array occupies the south part of the block. The block uses M1 to M7 for signals and M8 and M9 for its supply straps.
+   * - edge
+     - layer
+     - pins
+     - ports
+     - placement
+   * - north
+     - M5
+     - 1,200
+     - the lane ports, ``lane_*``
+     - eight groups of 150, lane 0 at the west end, each centred on its eighth of the edge (x = 14.82 um for lane 0, then every 29.65 um)
+   * - west
+     - M4
+     - 84
+     - ``seq_valid``, ``seq_data[63:0]``, ``seq_ready``, ``seq_done_valid``, ``seq_done_data[15:0]``, ``rst_n``
+     - in that order from north to south, centred on the edge (y = 71.868 to 59.916 um)
+   * - south
+     - M5
+     - 2
+     - ``clk``, ``scan_clk``
+     - x = 3.996 and 4.140 um, at the south-west corner
+   * - south
+     - M5
+     - 34
+     - ``scan_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in that order from x = 6.012 to 10.764 um, bit 0 first
+
+Within a lane group the order from west to east is ``lane_write_valid``, ``lane_write_ready``, the 64 bits of ``lane_write_data``, ``lane_index_valid``, ``lane_index_ready``, the 16 bits of ``lane_index``, ``lane_result_valid``, ``lane_result_ready`` and the 64 bits of ``lane_result_data``, low bit first.
+
+The supply pins are the block's own straps.
+M9 carries vertical straps 1.6 um wide from y = 2.151 to 129.609 um, 21.6 um apart on each rail, VDD centred at x = 10.76 + 21.6 n um and VSS at x = 7.56 + 21.6 n um (n = 0 to 10).
+The horizontal M8 straps under them are pins as well, but the bumps land on M9 only.
+
+Keep-outs
+~~~~~~~~~
+
+The LEF abstract blocks M1 to M9 over the whole outline, so chip routes stop at the edge pins and the chip draws nothing on those layers over the block.
+The flow's abstract writer stops its blockages at the last shape of the block and would leave the 2.16 um margin on the east side open. ``flow/views_abstract.tcl`` widens every blockage to the die.
+Inside, the SRAM array lies along the south and east core edges with 2 um halos, and the logic fills the rest.
 
 Clocks
 ------
@@ -30,68 +67,210 @@ Clocks
    * - clock
      - period
      - mode
-     - notes
+     - use
    * - ``clk``
      - 909 ps
      - func
-     - insertion delay inside the block at most 350 ps, skew at most 80 ps
+     - every flop and SRAM, through the clock mux and the clock gates
    * - ``scan_clk``
      - 10 ns
      - shift
-     - asynchronous to ``clk``; used only while ``scan_mode`` is high
+     - every flop, while ``scan_mode`` is high
 
-The two clocks never run together.
+The two clocks never run together, and the block has no clock crossing.
 ``scan_mode`` must change only while both clocks are stopped, because the mux behind it is not glitch-free.
+
+The tree is limited to 350 ps of insertion and 80 ps of skew at every corner and in both modes.
+The figures below are the latest arrival and the spread over every flop and SRAM clock pin, read by ``make check-clock`` on the routed database with its SPEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision, run
+     - mode
+     - insertion SS / TT / FF (ps)
+     - skew SS / TT / FF (ps)
+   * - base, r10
+     - func
+     - 408.9 / 331.9 / 293.2
+     - 102.3 / 90.4 / 86.2
+   * - base, r10
+     - shift
+     - 422.2 / 341.8 / 301.4
+     - 102.3 / 90.4 / 86.2
+   * - base and final, hand-off run
+     - func, shift
+     - from the routed run named in the README
+     - from the routed run named in the README
+
+r10 misses both limits, and its latest sink is the clock pin of SRAM bank 15.
+The Liberty model of each corner carries the block's insertion on ``clk`` as ``min_clock_tree_path`` and ``max_clock_tree_path`` (272.4 and 386.4 ps for the rising edge at SS in r10's model), and the chip's tree should balance the ``clk`` pin against its own sinks with those figures.
 
 Port timing
 -----------
 
-The budgets count from the mean clock arrival at the block's registers.
+The budgets count from the mean clock arrival at the block's registers, not from the clock pin.
+The chip's registers at the far end of these ports must therefore see the clock at about the block pin's arrival plus the block's mean insertion.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
-     - input delay (max)
-     - output delay (max)
+     - input delay, max (ps)
+     - output delay, max (ps)
    * - ``lane_*``
-     - 410 ps
-     - 365 ps
+     - 410
+     - 365
    * - ``seq_*``, ``rst_n``
-     - 455 ps
-     - 455 ps
-   * - ``scan_*``
-     - 30% of the clock period
-     - 30% of the clock period
+     - 455
+     - 455
+   * - ``scan_in``, ``scan_out`` in func mode
+     - 273
+     - 273
+   * - every data port in shift mode
+     - 3,000
+     - 3,000
 
+Every minimum delay is 0, so an input must not change before the mean arrival, and an output may change as early as it.
+The budgets assume a ``BUFx2_ASAP7_75t_R`` driving each input, a ``BUFx4_ASAP7_75t_R`` driving each clock and 5 fF on each output.
+Clock uncertainty is 27 ps for setup and 8 ps for hold, with 5% on-chip variation (10% on the SRAM, which has only a typical view).
 Every input except ``lane_result_ready`` goes straight into a register, and every output comes from one.
-``lane_result_ready`` also enables the lane's result register, so the lane must drive it early enough for that.
+``lane_result_ready`` also enables the lane's result register, so it has about 470 ps inside the block.
+
+For r10, ``make views`` resolved the mean arrival at each corner to these figures.
+A port delay with ``-max`` counts from the late arrival and one with ``-min`` from the early arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - SS late / early (ps)
+     - TT late / early (ps)
+     - FF late / early (ps)
+   * - func (``clk``)
+     - 350.0 / 299.9
+     - 276.1 / 237.8
+     - 237.6 / 204.9
+   * - shift (``scan_clk``)
+     - 384.8 / 333.8
+     - 305.3 / 264.7
+     - 263.6 / 229.5
 
 Reset
 -----
 
-``rst_n`` is synchronous to ``clk`` and active low.
-One cycle low is enough.
+``rst_n`` is synchronous to ``clk`` and active low, and it has the sequencer's 455 ps budget.
+It is registered at the west edge and passes a second register stage before it acts.
+One cycle low is enough to clear every control register from any state.
 The ports close one edge after ``rst_n`` is first sampled low, and the first transfer can happen three edges after it is first sampled high again, as the interface document gives edge by edge.
-After scan shift the block must be reset before functional use.
-
-Rules for the lanes
--------------------
-
-The fill of a buffer half needs an element from all eight lanes, so each lane must keep its write, index and result streams independent: a write must never wait for the acceptance of an index or a result, and the acceptance of a result must never wait for a write.
-A lane that breaks this can deadlock the block.
-
-Power
------
-
-The block's supply pins are straps on M8 and M9, which the core's grid feeds from above.
-The static IR drop inside the block is limited to 3% of the supply.
-The core's own drop adds to it, so the chip's budget must leave room for both.
+In shift mode ``rst_n`` is held high, and the block must be reset after shift before functional use.
 
 Scan
 ----
 
-Sixteen mux-D chains of equal length (within one flop) run from ``scan_in[15:0]`` to ``scan_out[15:0]``.
-Shift mode holds ``scan_mode`` and ``scan_en`` high and ``rst_n`` high.
+Full mux-D scan runs in 16 chains from ``scan_in[c]`` to ``scan_out[c]``, balanced within one flop (7,826 scan flops in r10, so chains of 489 and 490).
+Shift mode holds ``scan_mode``, ``scan_en`` and ``rst_n`` high and clocks every flop from ``scan_clk``.
 The SRAMs are not scanned.
-Because the kit's scan flop has only an inverted output, each chain inverts at every flop whose output it takes; the chain order and the inversions come with the netlist.
+
+The flow stitches the chains by placement after global placement and stitches them again once the clock tree is built, so that the flops of one clock net follow each other in a chain (``flow/scan_stitch.tcl``).
+Every scan port then meets a ``BUFx4f_ASAP7_75t_R`` of its own beside its pin.
+The flow builds both revisions this way.
+r10 predates that step and has chains stitched by placement only, and four of its scan ports (``scan_in[2]``, ``scan_out[2]``, ``scan_out[8]``, ``scan_out[9]``) meet logic with no buffer between.
+
+The kit's scan flop has only an inverted output, so a chain inverts at every flop whose output it takes.
+The chain order and the inversions come with the netlist, and ``make own-checks`` shifts a pattern through every chain of the routed netlist.
+
+Supply
+------
+
+The block is fed from flip-chip bumps directly above its M9 straps, and the sign-off IR figure holds only for this bump model (``[power]`` in ``signoff/vgu.toml``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - bump columns, x (um)
+     - bump rows, centre y (um)
+     - bumps
+   * - VDD
+     - 10.76, 53.96, 97.16, 140.36, 183.56, 226.76
+     - 22.0, 65.9, 109.8
+     - 18
+   * - VSS
+     - 29.16, 72.36, 115.56, 158.76, 201.96
+     - 22.0, 65.9, 109.8
+     - 15
+
+Each rail has a bump every 43.2 um across and 43.9 um up, each on one of the rail's own M9 straps, and the two rails' columns interleave.
+A bump's 16 um pad reaches its strap at three points 6 um apart, at its row centre and 6 um above and below it.
+The analysis puts 3 mW into each SRAM, and the static drop is limited to 3% on each rail.
+r10 read 10.9% on VDD and 8.5% on VSS (sign-off ``ir``), most of it along M9 to the M8 straps over the south SRAM row.
+The grid was changed for the next run (M8 at 5.4 um, denser straps over the SRAMs), and the VGU plan (Power) gives the trace and the figures on r10 with that grid.
+The chip's own drop adds to the block's, so the chip's budget must leave room for both.
+
+Views
+-----
+
+``make views`` writes the hand-off views of a routed revision, the base into ``build/views/base`` and, as ``make final-views``, the final revision into ``build/views/final``.
+It reads ``6_final.odb``, ``6_final.spef`` and ``6_final.gds`` from the revision's results, and for r10 it took 13 minutes on 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``vgu.gds``
+     - the layout
+   * - ``vgu.lef``
+     - the abstract, with the pins and the blockages over the whole outline
+   * - ``vgu.v``
+     - the netlist without fillers and taps, for timing
+   * - ``vgu_physical.v``
+     - the netlist with supply connections and every physical cell, for LVS
+   * - ``vgu.spef``
+     - the routed parasitics, for every corner
+   * - ``vgu_func_slow.sdc`` and the other five of ``vgu_<mode>_<corner>.sdc``
+     - the constraints of each mode at each corner, standalone
+   * - ``vgu_slow.lib``, ``vgu_typical.lib``, ``vgu_fast.lib``
+     - the timing model of each corner
+
+One SPEF serves the three corners, because the flow extracts once, with the kit's only set of RC rules.
+
+The Liberty models are written one corner a session, since with several corners loaded the fast model takes the slow corner's clock-to-output delays.
+They are written from the corner's functional SDC with its ``set_driving_cell`` commands left out.
+``write_timing_model`` would otherwise add the clock port's driver to every arc, and the chip would count that driver a second time with its own.
+
+Constraints
+~~~~~~~~~~~
+
+The mode SDCs in ``constraints/`` take their port delays from the sign-off command's helper, ``at_mean_arrival``, which names a reference register clock pin whose arrival is nearest the mean.
+The hand-off SDCs must not need that helper, so ``flow/views_sdc.tcl`` resolves it for each mode and corner.
+It reads the routed database, the SPEF and the corner's Liberty, reads the mode SDC as the sign-off does once the tree is built, and takes the reference pin's late and early clock arrival.
+Each input delay is then written as its budget plus that arrival, and each output delay as its budget less it, against the clock with no reference pin.
+Clocks are set propagated, as the helper sets them in the sign-off.
+A comment above the port delays gives the arrival, the reference pin and the database.
+
+The figures hold only for the layout that they were resolved on, so the SDCs are rebuilt with the other views after every routed run.
+
+``make views`` checks each standalone SDC in a fresh session that reads only the Liberty files, ``vgu.v``, ``vgu.spef`` and that SDC (``flow/views_sdc_check.tcl``).
+The setup and hold slack at every port must agree within 1 ps with the slack that the mode SDC gave in the generator's session, and the worst input and output paths are reported in full.
+On r10 the largest difference at any port, mode and corner was 0.001 ps.
+``make views-bad`` runs the same check on a copy of ``vgu_func_slow.sdc`` whose arrival is 2 ps late, and it must fail.
+It does, with 2,540 of 2,640 port slacks off by 2 ps.
+
+What the chip must match
+------------------------
+
+* Bumps at the places of the supply table, each on an M9 strap of its own rail. Bumps placed elsewhere, or over the gaps between straps, void the IR figure.
+* A ``clk`` arrival at the pin that puts the block's mean register arrival level with the chip's registers on the lane and sequencer ports, using the insertion of the corner's model.
+* The port budgets, drivers and loads of the port timing section.
+* ``scan_in`` and ``scan_out`` wired to the chip's scan chains, and ``scan_clk`` run in shift mode only.
+* No chip routes or shapes on M1 to M9 inside the outline, and pins reached from outside it on M5 (north and south) and M4 (west).
+* The SDC and Liberty of the corner being timed, from the same revision and run as the netlist and SPEF.
+
+Rules for the lanes
+-------------------
+
+The fill of a buffer half needs an element from all eight lanes, so each lane must keep its write, index and result streams independent.
+A write must never wait for the acceptance of an index or a result, and the acceptance of a result must never wait for a write.
+A lane that breaks this can deadlock the block.

@@ -4,10 +4,8 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 set corner $::env(VGU_REPORT_CORNER)
-set libraries [dict get {slow WC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} $corner]
-foreach lib [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
-  read_liberty $lib
-}
+source $::env(VGU_ROOT)/flow/corner.tcl
+read_corner_libraries $corner
 set database [expr {[info exists ::env(VGU_REPORT_DB)] && $::env(VGU_REPORT_DB) ne "" ? $::env(VGU_REPORT_DB) : "$::env(RESULTS_DIR)/6_final.odb"}]
 set spef [expr {[info exists ::env(VGU_REPORT_SPEF)] && $::env(VGU_REPORT_SPEF) ne "" ? $::env(VGU_REPORT_SPEF) : "$::env(RESULTS_DIR)/6_final.spef"}]
 read_db $database

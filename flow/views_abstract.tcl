@@ -13,6 +13,30 @@ read_db $database
 # pins and never through the gaps between the block's own wires.
 write_abstract_lef -bloat_occupied_layers $views/$design.lef
 
+# The bloated obstructions end where the block's shapes end, at the core's east edge, and would
+# leave the chip a 2.16 um routing channel inside the outline. They are widened to the whole die.
+set die [[ord::get_db_block] getDieArea]
+set outline [format "RECT  0 0 %g %g ;" [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+set channel [open $views/$design.lef]
+set lines [split [read $channel] \n]
+close $channel
+set inside 0
+set widened 0
+set lef {}
+foreach line $lines {
+  if {[regexp {^\s*OBS\s*$} $line]} { set inside 1 }
+  if {$inside && [regexp {^\s*END\s*$} $line]} { set inside 0 }
+  if {$inside && [regexp {^(\s*)RECT\s} $line -> indent]} {
+    set line "$indent$outline"
+    incr widened
+  }
+  lappend lef $line
+}
+set channel [open $views/$design.lef w]
+puts -nonewline $channel [join $lef \n]
+close $channel
+puts "abstract: $widened obstructions widened to $outline"
+
 # NETLISTS
 # Fillers, taps and end caps
 set physical {}

@@ -6,16 +6,9 @@ set spef $::env(VGU_VIEWS_SPEF)
 set design $::env(DESIGN_NAME)
 
 # LIBRARIES
-# One corner a session. With several corners loaded, the fast model takes the slow corner's
-# clock-to-output delays, which would hide hold misses at the top level.
-set libraries [dict get {slow WC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} $corner]
-foreach lib [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
-  read_liberty $lib
-}
-if {![file exists $database]} {
-  utl::error FLW 980 "$database not found"
-}
-read_db $database
+source $::env(VGU_ROOT)/flow/corner.tcl
+read_corner_libraries $corner
+read_database $database
 
 # PARASITICS
 # Estimates for trials on an earlier database
@@ -31,9 +24,10 @@ if {$spef eq ""} {
 }
 
 # CONSTRAINTS
-# The functional SDC is read without its set_driving_cell commands, because write_timing_model
-# adds the clock port's driver to every arc, which the top level would then count a second time.
-set channel [open $::env(VGU_ROOT)/constraints/vgu_func.sdc]
+# The corner's standalone functional SDC is read without its set_driving_cell commands, because
+# write_timing_model adds the clock port's driver to every arc, which the top level would then
+# count a second time.
+set channel [open $::env(VGU_VIEWS_DIR)/${design}_func_$corner.sdc]
 set text [string map [list "\\\n" " "] [read $channel]]
 close $channel
 set kept {}
@@ -45,16 +39,15 @@ foreach line [split $text \n] {
     lappend kept $line
   }
 }
+if {[llength [lsearch -all -regexp $kept {^[^#]*set_driving_cell}]]} {
+  utl::error FLW 983 "a set_driving_cell in the $corner functional SDC is not on a line of its own"
+}
 set sdc $::env(OBJECTS_DIR)/views_func_$corner.sdc
 set channel [open $sdc w]
 puts -nonewline $channel [join $kept \n]
 close $channel
 puts "$dropped set_driving_cell commands left out of $sdc"
-
-# Propagated clocks, also for the port budgets
-set ::clock_tree_built 1
 read_sdc $sdc
-set_propagated_clock [all_clocks]
 
 # MODEL
 report_worst_slack -max -digits 1

@@ -9,14 +9,9 @@ set failures {}
 
 # LIBRARIES
 # One corner a session, so that every arrival belongs to that corner.
-set libraries [dict get {slow WC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} $corner]
-foreach lib [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
-  read_liberty $lib
-}
-if {![file exists $database]} {
-  utl::error FLW 970 "$database not found"
-}
-read_db $database
+source $::env(VGU_ROOT)/flow/corner.tcl
+read_corner_libraries $corner
+read_database $database
 set block [ord::get_db_block]
 
 # CONSTRAINTS
