@@ -1,11 +1,13 @@
 Grant loop and clock insertion
 ==============================
 
-The final revision adds about 110 ps to the grant loop, so the base must keep at least 120 ps of setup slack on it at SS.
-This table follows the loop's slack and the clock insertion delay from run to run.
+The base's target is 120 ps of setup slack on the grant loop at SS, so that the final revision's coalescing fits.
+The final revision compares the lanes' words a cycle ahead and adds only an AND-OR after the winner to the loop (about 84 ps at SS with the derates; the VGU plan, Final revision), and its own target is setup met.
+This table follows the loop's slack and the clock insertion delay from run to run, for both revisions.
 The placed figures come from ``flow/report_place.tcl`` (ideal clocks, placement parasitics), and the later ones from ``flow/report_route.tcl`` (propagated clocks, with the final SPEF once there is one).
 Insertion delay is the latest clock arrival at any flop or SRAM clock pin in the func mode, from ``scripts/check_clock.tcl``, and the target is 350 ps at every corner.
 
+Rows at global route read the loop on the global-route database with placement parasitics and propagated clocks, and their insertion delays on the tree database with placement parasitics.
 r09 stopped in detailed routing, so its row has no routed figures.
 Its loop slack is read on the global-route database with placement parasitics, and its insertion delays on the tree after clock tree synthesis.
 The loop is short of the target because its request registers are clocked about 70 ps after the issue pointers that they feed (see the r09 run record).
@@ -48,6 +50,16 @@ The loop is short of the target because its request registers are clocked about 
      - -35.6
      - 429.1 / 352.2 / n.a.
      - r11
+   * - base
+     - global route
+     - 168.1
+     - 392.6 / 320.0 / 284.1 (tree database)
+     - r12
+   * - final
+     - global route
+     - 74.5
+     - 328.2 / 263.3 / 230.1 (tree database)
+     - r13
 
 Wire model
 ----------
