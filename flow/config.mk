@@ -119,6 +119,8 @@ export POST_FINAL_REPORT_TCL = $(VGU_ROOT)/flow/final_timing.tcl
 # CHECKS
 export VGU_CHECK_UTIL_LOW  = 40
 export VGU_CHECK_UTIL_HIGH = 46
+# Grant loop setup slack at SS that the layout figures require (ps)
+export VGU_LOOP_TARGET     = 120
 
 # FINAL REVISION
 # The final revision starts from the base's floorplan database: its die, rows, tracks and pins as a
@@ -128,5 +130,6 @@ export FLOORPLAN_DEF       = $(VGU_BUILD)/base_floorplan.def
 export MACRO_PLACEMENT_TCL = $(VGU_ROOT)/flow/base_macros.tcl
 export FOOTPRINT_TCL       =
 export VGU_GRANT_MARGIN    = 0
+export VGU_LOOP_TARGET     = 0
 endif
 

@@ -116,7 +116,8 @@ foreach {label targets} [list "into the lane registers" $lane_registers "into th
           [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 set worst [tcl::mathfunc::min {*}$loop_slack]
-figure "grant loop setup slack (ps)" [format %.1f $worst] "at least 120" [expr {$worst >= 120}]
+set target $::env(VGU_LOOP_TARGET)
+figure "grant loop setup slack (ps)" [format %.1f $worst] "at least $target" [expr {$worst >= $target}]
 
 # TABLE
 if {[info exists ::env(VGU_FIGURES_TABLE)] && $::env(VGU_FIGURES_TABLE) ne ""} {
