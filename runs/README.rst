@@ -158,9 +158,22 @@ r09 stopped in detailed routing, so its WNS, TNS and hold are the flow's at glob
      - 8,011
      - 46.5 %
      - 2.8 % (global route)
+   * - r12
+     - row gap, grid, chains by clock net, scan port buffers, loop bound through every repair
+     - GDS
+     - +5.4
+     - 0
+     - -1.8
+     - +118.9
+     - 0
+     - 0
+     - 7,698
+     - 45.8 %
+     - 3.2 %
 
 r02 ran on the first RTL drop, r01 and r03 on the revised lane issue window, r04 and r05 also on the revised command decoder and pass sequencer, r06 also on the revised write queue and pass sequencer, r07 also on the issue pointer that the grant selects, and r08 on the RTL of the trial netlist with a reorder depth of 6.
 r09 started from r08's placed database.
 r10 was built by ``make`` from synthesis; its WNS, TNS, hold and grant loop are read on the routed layout with the extracted SPEF, one corner a session (setup and loop at SS, hold at FF), and its DRC count is the detailed router's final count.
 Its area, utilization and SLVT share are the layout figures of ``6_final.odb``.
 r11 started from r10's placed database and is read the same way; r10 stays the reference run.
+r12 was built by ``make`` on the frozen base with the row gap and the new grid, and is read as r10; it is the base's reference run from now on.
