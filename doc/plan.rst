@@ -343,7 +343,7 @@ Insertion delay must stay at or below 350 ps and skew at or below 80 ps at every
 Routing has added up to 30 ps to the tree database's figures, so we build to about 320 ps and 60 ps at SS on the tree database.
 The tree is designed, and the tree builder only makes the local trees at its ends:
 
-* The clock mux drives a trunk of three BUFx16f on the straight line to the centre of the logic above the array, about 200 um, with double width and spacing on M4 to M7.
+* The clock mux drives a trunk of three BUFx16f on the straight line to the centre of the logic above the array, about 200 um, with double spacing on M4 to M7 at the default width (doubled widths break the kit's M4.W.3 and M5.W.3 rules, as r13 showed).
 * At the trunk's end one buffer goes to the centre of each half of the logic, and from there a fishbone goes to eight taps.
   The 16 taps sit at the centres of regions a quarter of the core wide and a quarter of the logic high (58 by 21 um), so the arms of a half differ by the row pitch only.
 * Each tap drives one branch cell for every clock gate that has registers in its region, and one BUFx12f for every strip of at most 64 ungated registers.

@@ -296,8 +296,10 @@ foreach pair {0 1} {
 }
 
 # TRUNK RULE
-# Double width and spacing for the trunk, the H-tree and the array tree, which carry long wires.
-create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+# Double spacing for the trunk, the H-tree and the array tree, which carry long wires. The width stays
+# the default: in r13 doubled wires broke M4.W.3 and M5.W.3 (no width an even multiple of the minimum)
+# and left Rect Only markers on M4 and M5.
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
 foreach name $::vgu_trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
 }
