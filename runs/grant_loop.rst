@@ -34,32 +34,42 @@ The loop is short of the target because its request registers are clocked about 
      - global route
      - 62.8
      - 414.2 / n.a. / n.a. (tree database)
-     - r10
+     - r10, commit dd21b1d
    * - base
      - routed, extracted
      - -30.5
      - 408.9 / 331.9 / 293.2
-     - r10
+     - r10, commit dd21b1d
    * - base
      - global route
      - 75.8
      - 400.1 / n.a. / n.a. (tree database)
-     - r11
+     - r11, commit e22af39
    * - base
      - routed, extracted
      - -35.6
      - 429.1 / 352.2 / n.a.
-     - r11
+     - r11, commit e22af39
    * - base
      - global route
      - 168.1
      - 392.6 / 320.0 / 284.1 (tree database)
-     - r12
+     - r12, commit b5044b3
    * - final
      - global route
      - 74.5
      - 328.2 / 263.3 / 230.1 (tree database)
-     - r13
+     - r13, commit 5c7f88e
+   * - base
+     - routed, extracted
+     - 118.9
+     - 390.2 / 319.3 / 284.6
+     - r12, commit b5044b3
+   * - final
+     - routed, extracted
+     - -12.2
+     - 337.8 / 273.3 / 241.0
+     - r13, commit 5c7f88e
 
 Wire model
 ----------

@@ -198,3 +198,30 @@ The scan shift first stopped with ``no simulation model for ICGx2_ASAP7_75t_SL``
 The script now wraps the LVT model for the clock gates of the other flavours.
 After that change ``make scan-shift-bad`` still failed as it should (``scan shift: FAIL: 128 bits came out wrong``).
 The layout figures extracted the routed database themselves (``extract_parasitics``) rather than reading the flow's SPEF; ``check-clock`` read ``6_final.spef``.
+
+r12 and r13
+-----------
+
+On the final databases of r12 (base) and r13 (final revision), ``make signoff-revision`` and ``make final-signoff-revision`` ran the three checks and the clock check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r12, base
+     - r13, final revision
+   * - scan shift
+     - pass, 16 chains, 7,826 flops, 618 shift cycles
+     - pass after the clock gate mapping below, 7,946 flops, 625 shift cycles
+   * - four-state
+     - pass
+     - pass
+   * - layout figures
+     - miss: grant loop +118.9 ps against 120 (utilization 45.8%, SLVT 3.2%)
+     - miss: grant loop -12.2 ps against setup met (utilization 47.8%, SLVT 5.5%)
+   * - check-clock
+     - miss at every corner: 390.2 / 319.3 / 284.6 ps, skew 102.3 / 94.1 / 92.8 ps
+     - miss in shift mode at SS only: 351.1 ps; func 337.8 / 273.3 / 241.0 ps, skew 79.0 / 69.3 / 65.9 ps
+
+On r13 the scan shift check first failed with ``no simulation model for ICGx3_ASAP7_75t_SL, ICGx4_ASAP7_75t_SL, ICGx5_ASAP7_75t_SL``: the tree's balance upsizes clock gates, and the check mapped only other flavours of ICGx2 to its model.
+It now maps every drive and flavour of the clock gate to that model, which has the same function; its bad case (one flop with SE tied low) still fails, with 123 bits wrong on r12.

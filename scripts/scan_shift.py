@@ -158,12 +158,13 @@ def build_models(cells, work, timeout):
         if not path.exists():
             fail(f"model {path} is missing")
         defined |= set(re.findall(r"^\s*module\s+(\w+)", path.read_text(), re.M))
-    # The clock tree swaps the clock gates to other flavours, which behave as the LVT model does.
+    # The clock tree swaps the clock gates to other flavours and drives, which behave as the LVT
+    # ICGx2 model does.
     stubs, missing, twins = set(), set(), {}
     for master, _, pins in cells:
         if master in defined:
             continue
-        twin = re.sub(r"_ASAP7_75t_\w+$", "_ASAP7_75t_L", master)
+        twin = re.sub(r"^ICGx\d+_ASAP7_75t_\w+$", "ICGx2_ASAP7_75t_L", master)
         if pins and master.startswith("ICG") and twin in defined:
             twins[master] = twin
         elif pins:

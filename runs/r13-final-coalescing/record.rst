@@ -51,3 +51,65 @@ Up to global route
 
 The budgeted tree balances each branch to within 6 ps of the median at SS, but branches of different clock gates still differ by up to 30 ps, and the functional hold repair took three times the buffers of r12.
 The pair-match registers, which the plan budgeted with 17 ps to spare, read -294 ps on the tree database before repair (their compare inputs come from the lanes' won and lost candidates) and were repaired to +20.2 ps.
+
+Routed result
+-------------
+
+Detailed routing took 35 minutes on 8 threads (19.4 GB peak) and stopped at 21 markers, all Rect Only on M4 and M5 of the clock nets that carry the tree's double-width rule (``clock_array_0``, ``clock_array_1``, ``clock_half_0``, ``clock_half_1``).
+The final stage ran with ``SKIP_ECO=1``.
+``scripts/compare_revisions.tcl`` on the two final databases::
+
+   COMPARE PASS: die, core, 1388 pin shapes, 16 SRAMs identical
+
+The first whole sign-off run (``-j 6``) read::
+
+   SIGNOFF FAIL vgu_final (not signed off): 25 passed; failed: routing, drc, slack, electrical, record
+
+with ``frozen`` (pins, pin order and outline against r12's floorplan database), ``equiv``, the benches with ``+coalescing``, ``clocks`` and ``ir`` passing.
+The DRC deck found 14 M4.W.3 and 14 M5.W.3 markers (a width that is an even multiple of the minimum) on the same double-width clock wires, so the trunk rule now keeps the default width with double spacing (not yet run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off, extracted, 5% OCV)
+     - r12 (base)
+     - r13 (final)
+   * - setup WNS at SS (ps)
+     - +5.4
+     - -30.1 (13 endpoints, the fill's write data path first)
+   * - hold WNS at SS / TT / FF (ps)
+     - +5.0 / +2.5 / -1.8
+     - -19.7 / -20.4 / -22.8 (17 endpoints at FF, ``scan_in[0]`` first)
+   * - grant loop at SS, layout figures (ps)
+     - +118.9
+     - -12.2
+   * - clock insertion at SS, func / shift (ps)
+     - 390.2 / 403.5
+     - 337.8 / 351.1
+   * - clock skew at SS / TT / FF (ps)
+     - 102.3 / 94.1 / 92.8
+     - 79.0 / 69.3 / 65.9
+   * - sign-off clocks check (port skew, clock slew)
+     - open (45.6 ps on one register; 64.4 ps slew at TT)
+     - pass (port skew 20.9 ps, clock slew 28.5 ps)
+   * - pins over the 320 ps slew limit at SS
+     - 7
+     - 97 (worst 359.2 ps, in the fill)
+   * - static IR drop, worst rail
+     - 2.87%
+     - 2.66%
+   * - cells routed / utilization / SLVT
+     - 54,675 / 45.8% / 3.2%
+     - 58,213 / 47.8% / 5.5%
+
+The budgeted tree meets its targets in func mode at every corner on the routed layout, and misses the 350 ps limit in shift mode at SS by 1.1 ps, because ``scan_clk`` reaches the mux about 13 ps after ``clk``.
+The loop lost 131 ps against r12, where the plan expected 84 ps for the coalescing AND-OR: the worst loop path now ends at lane 7's ``request_entry[3]``, and r13's tree and its 3,245 hold buffers differ from r12's as well, so the share of each cause was not separated.
+The scan shift check first failed (``no simulation model for ICGx3_ASAP7_75t_SL, ICGx4_ASAP7_75t_SL, ICGx5_ASAP7_75t_SL``), since the tree's balance upsizes clock gates; with every clock gate mapped to the one model it passes (16 chains, 7,946 flops, 625 shift cycles).
+The four-state check passes.
+
+Open after r13
+--------------
+
+* Setup on the fill's write data path and the grant loop, hold on scan inputs, and the slew pins are for the ECO stage, which has not completed a run.
+* The clock rule at the default width, and 1.1 ps less insertion in shift mode, need the next run.
+* The loop needs about 12 ps more, from the ECO or from keeping the loop's registers on one branch as the plan's budget assumes.
