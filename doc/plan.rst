@@ -286,7 +286,7 @@ Macro array
 * The channels hold the address and write registers, hold buffers and the arbiters' outputs.
 * The crossbar and rotator wires cross the array on M5 to M7. The SRAMs block M1 to M4 only.
 
-Macro and pin placement are final once the first routed run with the row gap is clean at the SRAM pins, because the final revision keeps them.
+Macro and pin placement are final once the first routed run with the row gap is clean at the SRAM pins, because the final revision keeps them. r12 routed with no violation, so they are final from r12 on.
 The final revision starts from the base's floorplan database, so every macro place and orientation, every pin and the grid are taken from it, not made again.
 
 Logic
