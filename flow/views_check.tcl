@@ -5,15 +5,8 @@ set corners {slow typical fast}
 set failures {}
 
 # NETLIST
-# The netlist is linked on LEF masters only, so the warnings about cells without Liberty are turned off.
-suppress_message ORD 2011
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(ADDITIONAL_LEFS) {
-  read_lef $lef
-}
-read_verilog $views/$design.v
-link_design $design
+source $::env(VGU_ROOT)/flow/corner.tcl
+read_netlist $views/$design.v $design
 set ports [llength [[ord::get_db_block] getBTerms]]
 puts "netlist: [llength [[ord::get_db_block] getInsts]] instances, $ports ports"
 

@@ -11,17 +11,7 @@ read_corner_libraries $corner
 read_database $database
 
 # PARASITICS
-# Estimates for trials on an earlier database
-if {$spef eq ""} {
-  utl::warn FLW 981 "VIEWS_SPEF is empty, so the $corner model uses estimated parasitics (placement, clock wires on M5), not extracted ones"
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-} elseif {![file exists $spef]} {
-  utl::error FLW 982 "$spef not found"
-} else {
-  read_spef $spef
-}
+read_parasitics $spef
 
 # CONSTRAINTS
 # The corner's standalone functional SDC is read without its set_driving_cell commands, because

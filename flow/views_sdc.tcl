@@ -16,18 +16,7 @@ read_database $database
 # PARASITICS
 # They are read ahead of the SDC, because the helper picks its reference register by the arrivals
 # that it finds when the SDC is read.
-if {$spef eq ""} {
-  utl::warn FLW 987 "VIEWS_SPEF is empty, so the $mode SDC at $corner counts from estimated arrivals"
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-  set parasitics "placement estimates"
-} elseif {![file exists $spef]} {
-  utl::error FLW 988 "$spef not found"
-} else {
-  read_spef $spef
-  set parasitics [file tail $spef]
-}
+set parasitics [read_parasitics $spef]
 
 # MODE SDC
 set ::clock_tree_built 1

@@ -23,14 +23,7 @@ read_corner_libraries $corner
 # The views' own netlist and SPEF. Without a SPEF view the database is read and estimated as the
 # generator did.
 if {[file exists $views/$design.spef]} {
-  suppress_message ORD 2011
-  read_lef $::env(TECH_LEF)
-  read_lef $::env(SC_LEF)
-  foreach lef $::env(ADDITIONAL_LEFS) {
-    read_lef $lef
-  }
-  read_verilog $views/$design.v
-  link_design $design
+  read_netlist $views/$design.v $design
   read_spef $views/$design.spef
 } else {
   utl::warn FLW 995 "no SPEF view, so the check reads $::env(VGU_VIEWS_DB) with estimated parasitics"
