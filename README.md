@@ -3,63 +3,75 @@
 The VGU performs vector register gathers for the eight lanes of a long-vector core by corner turn.
 Lanes write a source register group into a buffer of 16 single-port SRAM banks (`fakeram7_128x64`), then send 16-bit indices; per-bank round-robin arbiters, a 16-to-8 read crossbar and per-lane reorder buffers return one 64-bit result per index, in each lane's index order.
 Commands arrive in-band on a 64-bit sequencer channel.
-The block is implemented in ASAP7 at 1.1 GHz, about 47,000 cells at synthesis and 58,000 after routing, in a 237.2 x 131.8 um outline (1.8:1) with its lane ports on the north edge.
-It is delivered as a base revision and a final revision that adds same-word coalescing in the same outline, pins and macros.
+The block is implemented flat in ASAP7 at 1.1 GHz, about 47,000 cells at synthesis and 55,000 after routing, in a 237.2 x 131.8 um outline (1.8:1) with its lane ports on the north edge.
+It is delivered as a base revision and a final revision that adds same-word coalescing (lanes that request the same word of one bank in one cycle share the grant) in the same outline, pins, SRAM places and power grid.
 
-![Routed base, run r10: metals M2 to M7; the SRAM array lies along the south edge, and M7 (olive) carries the read data across the middle of the block](runs/r10-first-signoff/routed.png)
+![Floorplan of the routed base, run r12: one colour a unit (blue lane issue windows, green reorder buffers, red arbiters, brown read crossbar, orange fill, purple write queues), the SRAM array in grey along the south edge in two rows 4.32 um apart, and the clock trunk in black from the clock mux at the south-west corner](runs/r12-row-gap-grid/floorplan.png)
 
 ## Status
 
-The base is not signed off.
-Its RTL and outline are frozen (die 237.168 x 131.760 um, core 232.848 x 127.440 um; the VGU plan, Outline).
-Run r10 took it from synthesis through routing to GDS, and the whole `signoff run signoff/vgu.toml` on that layout reads:
+Neither revision is signed off.
+The base's RTL and outline are frozen (die 237.168 x 131.760 um, core 232.848 x 127.440 um; the VGU plan, Outline).
 
-    SIGNOFF OPEN vgu (not signed off): 24 passed; open: routing, ir, slack, clocks, electrical
+Base, run r12 (flow of commit b5044b3, `make`, `NUM_CORES=8`; recorded in `runs/r12-row-gap-grid/record.rst`). The whole `signoff run signoff/vgu.toml` on its layout reads:
 
-DRC, LVS, the grid, power, parasitics, the corners, the constraint checks, equivalence, the benches on RTL and netlists, coverage and mutants pass.
-Five checks miss and stand in `signoff/pending` with their figures: slack, electrical, clocks, routing and IR drop.
-Of the project's own checks, the clock tree and the grant loop miss their targets.
-The final revision is not started.
+    SIGNOFF OPEN vgu (not signed off): 25 passed; open: slack, clocks, electrical
 
+Final revision, run r13 (the base's flow with `eco/*.patch`, clock tree of commit 5c7f88e, `make final-...`; `runs/r13-final-coalescing/record.rst`). `signoff run signoff/vgu_final.toml` reads:
+
+    SIGNOFF OPEN vgu_final (not signed off): 25 passed; open: routing, drc, slack, electrical
+
+`make ci` passed on a fresh clone of a73d5a4 (6 passed, 0 failed, 4 threads).
+`make views` and `make final-views` built both revisions' hand-off views from r12 and r13, and `make compare-revisions` passes on their final databases (its bad case fails with 4 differences).
 The block is one flat level, so flat timing across a hierarchy does not apply.
-`make views` built the hand-off views from r10's final database, and `make ci` passed on a fresh clone of f6004ad (6 passed, 0 failed, 14 minutes on 4 threads).
 
-Figures come from run r10, built from commit dd21b1d (`make`, `NUM_CORES=8`), and from the benches and sign-off function checks on the frozen RTL.
+### Release 1.0
 
-| target | limit | measured | from |
+Release 1.0 is the commit that carries this paragraph; its figures are those of r12 and r13 above.
+Neither revision is signed off.
+`signoff run signoff/vgu.toml --release` on r12 reads `SIGNOFF FAIL vgu (not signed off): 26 passed; failed: slack, clocks, electrical`: hold misses by 1.8 ps at FF on five scan inputs, seven pins exceed the slew limit, and one port register and four clock pins miss the clock limits.
+`signoff run signoff/vgu_final.toml --release` on r13 reads `SIGNOFF FAIL vgu_final (not signed off): 26 passed; failed: routing, drc, slack, electrical`: setup and hold miss, 97 pins exceed the slew limit, and the clock rule's doubled width leaves router and DRC markers.
+The causes and the next steps are in the open items below and in the run records.
+
+| target | limit | base, r12 | final revision, r13 |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 909 ps, slack >= 0 | -30.5 ps, 46 endpoints (miss) | r10, routed |
-| hold at SS and FF | slack >= 0 | +7.0 ps at SS; -10.0 ps at FF, 39 endpoints (miss) | r10, routed |
-| grant loop setup slack at SS | recorded; >= 120 ps for the final revision | -30.5 ps (miss) | r10, routed |
-| 256-element conflict-free gather, first write to last result | <= 80 cycles | 72 cycles | bench `workload` |
-| peak rate, 64-cycle average in overlapped gathers | >= 16 elements a cycle | 16.000 | bench `workload` |
-| index-to-result latency without collisions | <= 6 cycles | 5 cycles | bench `collisions`, `eight`, `packets`, `reset`, `chain` |
-| clock insertion delay, SS / TT / FF | <= 350 ps | 408.9 / 331.9 / 293.2 ps (miss at SS) | r10, `make check-clock` |
-| clock skew, SS / TT / FF | <= 80 ps | 102.3 / 90.4 / 86.2 ps (miss) | r10, `make check-clock` |
-| static IR drop per rail, 3 mW per SRAM | <= 3% | 10.9% VDD, 8.5% VSS (miss) | r10, sign-off `ir` |
-| SLVT share of cells | <= 25% | 2.6% | r10, layout figures |
-| utilization, base (final revision) | about 43% (46%) | 43.2% from synthesis with scan; 46.6% routed, with 4,904 hold buffers and the tree | outline, r10 |
-| outline | about 1.8:1, long edge north | 232.8 x 127.4 um core, 1.800:1 | frozen |
-| signal layers | M1 to M7 | M2 to M7 routed, M7 the top | r10 |
-| cells | planned 50,000 | 47,114 at synthesis, 58,009 routed | r10 |
+| core clock, setup at SS with 5% OCV | 909 ps, slack >= 0 | +5.4 ps | -30.1 ps, 13 endpoints, led by the fill's write data path (miss) |
+| hold at SS, TT and FF | slack >= 0 | +5.0 / +2.5 / -1.8 ps, 5 endpoints at FF (miss) | -19.7 / -20.4 / -22.8 ps, 17 endpoints at FF, led by `scan_in[0]` (miss) |
+| grant loop setup slack at SS | base >= 120 ps, final >= 0 | +118.9 ps (miss by 1.1) | -12.2 ps (miss) |
+| 256-element conflict-free gather, first write to last result | <= 80 cycles | 72 cycles | 72 cycles |
+| peak rate, 64-cycle average in overlapped gathers | >= 16 elements a cycle | 16.000 | 16.000 |
+| index-to-result latency without collisions | <= 6 cycles | 5 cycles | 5 cycles |
+| clock insertion delay, SS / TT / FF, func mode | <= 350 ps | 390.2 / 319.3 / 284.6 ps (miss at SS) | 337.8 / 273.3 / 241.0 ps |
+| clock insertion delay in shift mode, SS | <= 350 ps | 403.5 ps (miss) | 351.1 ps (miss by 1.1 ps) |
+| clock skew, SS / TT / FF | <= 80 ps | 102.3 / 94.1 / 92.8 ps (miss) | 79.0 / 69.3 / 65.9 ps |
+| slew at SS | <= 320 ps | 7 pins over, worst 333.3 ps (miss) | 97 pins over, worst 359.2 ps (miss) |
+| static IR drop per rail, 3 mW per SRAM | <= 3% | 2.87% | 2.66% |
+| router violations / DRC | 0 / clean | 0 / clean | 21 / 28 markers on the clock tree's double-width wires (miss) |
+| SLVT share of cells | <= 25% | 3.2% | 5.5% |
+| utilization (cells, taps and SRAMs over the core) | about 43% base, 46% final | 45.8% routed (43.2% from synthesis with scan) | 47.8% routed (45.1% from synthesis with scan) |
+| cells | planned 50,000 | 47,114 at synthesis, 54,675 routed | 51,516 at synthesis, 58,213 routed |
+| 256-element gather with every lane on one word each cycle | recorded | 166 cycles (base RTL) | 72 cycles (bench `coalesce`, FIGURE lines) |
 
-The clock figures are measured by `scripts/check_clock.tcl` over every flop and SRAM clock pin with the extracted SPEF.
+Timing, slew, IR and DRC are sign-off's figures; the clock figures come from `make check-clock` (every flop and SRAM clock pin, extracted SPEF), the loop, SLVT share and utilization from the layout figures, and the rates from the benches.
+The grant loop and the clock insertion of every run are followed in `runs/grant_loop.rst`, and every run in `runs/README.rst`.
 
-Open:
+Open, with the pending rows of `signoff/pending`:
 
-- Setup at SS: the grant loop misses by 30.5 ps on the routed layout. The lanes' request registers (SDFHx1) drive up to 22 fF of routed wire to the far arbiters, and they are clocked about 80 ps after the lane registers that capture the grant. An ECO on the routed database is the next step; it has not been written.
-- Hold at FF: 39 endpoints miss by up to 10 ps, mostly scan inputs, which are repaired to a 5 ps margin before routing; for the same ECO.
-- Slew: 61 pins over 320 ps at SS (worst 351 ps), and four scan ports without a port buffer; for the same ECO.
-- Clock tree: 408.9 ps of insertion and 102.3 ps of skew at SS. The builder pads the ungated registers' branch with delay buffers, and the gated branches alone spread from 333 to 409 ps. Run r11 (same placement, one delay buffer fewer, SRAM clock buffers halfway up their tap wires, loop bound after the tree) was better on the tree database but worse once routed (429.1 / 129.3 ps, setup -35.6 ps), because the moved SRAM buffers lengthened tap nets that also feed leaf buffers; its record gives the next step. The flow in the repository is r11's, and r10 stays the reference.
-- Port register skew: 23 of 1,941 port registers lie more than 45.5 ps from the mean clock arrival at SS.
-- IR drop: 10.9% on VDD and 8.5% on VSS, worst at the south-row SRAMs; the cause has not been traced yet.
-- Routing: 8 M4 spacing markers, one at the first read data pin of each south-row SRAM, which lies 0.048 um from the abutting north-row SRAM. The array needs a small gap between its rows, which changes the macro placement before the final revision copies it.
-- The final revision with same-word coalescing.
+- Base hold at FF: five scan inputs miss by up to 1.8 ps (`vgu:slack`). The scripted ECO stage (`make eco`, `flow/eco.tcl`) is meant for them, but it has not completed a run: on r10 its router covered the whole die at about 20 minutes an iteration and it was stopped in the second. r12 and r13 were finished with `SKIP_ECO=1`.
+- Base slew: seven pins at 333 ps against 320 ps at SS (`vgu:electrical`), for the same ECO.
+- Base clocks: one port register 45.6 ps from the mean arrival (limit 45.5 ps) and four clock pins at 64.4 ps of slew at TT (limit 60 ps) (`vgu:clocks`); insertion 390.2 ps and skew 102.3 ps at SS (own check `check-clock`). r12 has r11's clock tree. The tree built to the plan's budget (commit 5c7f88e) is in the final revision's r13 and not yet in a base run.
+- Base grant loop: +118.9 ps against the 120 ps target (own check `layout-figures`).
+- Final revision slack: setup -30.1 ps at SS on 13 endpoints (the fill's write data path and the grant loop, which reads -12.2 ps), and hold -22.8 ps at FF on 17 endpoints led by a scan input port (`vgu_final:slack`, own check `final-layout-figures`). The base's loop had +118.9 ps; the coalescing AND-OR and r13's new tree took 131 ps of it against the plan's 84.
+- Final revision slew: 97 pins over 320 ps at SS, most in the fill (`vgu_final:electrical`).
+- Final revision routing and DRC: 21 router markers (Rect Only) and 28 sign-off DRC markers (M4.W.3 and M5.W.3, a width that is an even multiple of the minimum), all on the clock tree's double-width nets (`vgu_final:routing`, `vgu_final:drc`). The rule now keeps the default width with double spacing; no run has checked it yet.
+- Final revision clock: 351.1 ps of insertion in shift mode at SS, 1.1 ps over the limit (own check `final-check-clock`); func mode and the skew pass at every corner, and sign-off's clock checks pass.
+- The final revision's scan shift check first failed for want of models of the ICGx3 to ICGx5 clock gates that the tree's balance chose; the check now maps every clock gate to the one model, and on r13 it then passed (16 chains, 7,946 flops).
 - Sustained rate: over long windows of back-to-back four-register gathers the unit averages 15.875 elements a cycle, not 16, because each change of gather loses about three cycles (a full-rate fill blocks reads of its own half, and a half is refilled only after the last grant of its gather). The peak figure of 16 holds over 64-cycle windows between changes.
-- Three mutants survive: two in the lane window's choice of the next request after a lost arbitration, which change only the order of service under collisions that the interface leaves free, and one that reloads the rejection tag while `seq_done_valid` is low, which the port never shows. No port-level test was found for them.
+- Mutant 101 (the rejection tag reloaded while `seq_done_valid` is low) survives. It changes `seq_done_data` only while `seq_done_valid` is low, which the interface leaves undefined, and every report still carries the right tag and status (the argument is in the design review). Mutants 21 and 23, which change the order of service, are now killed by the order-of-service tests.
+- The final revision adds 9.0% of cell area at synthesis (+572 um2), over the 8% that the outline allowed for; its utilization on the outline's basis is 45.1%, within the 46% target.
 - The sequencer channel takes at most one packet every two cycles, as the interface states, so that packets are decoded from their port register.
 - The flow SDC has a false path from `scan_mode`, which only selects the clock mux and changes only with both clocks stopped; the sign-off mode SDCs hold it by case analysis instead.
-- The hand-off SDCs source the sign-off command's SDC helpers (`at_mean_arrival`), so the chip team needs that file with them.
+- The final revision's coalescing tests were shown to fail on the base RTL before the final bench was merged with the base's order-of-service check; the merged bench was run on the final RTL only.
 
 ## Using it
 
@@ -80,11 +92,13 @@ Other targets:
 | `make check-floorplan` | utilization, macro places and orientations, channels, pin edges and order, scan chains, routing layers |
 | `make report-place` | placed timing and the grant loop's slack |
 | `make placement-map` | the placement picture |
-| `make cts`, `grt`, `route`, `gds` | clock tree, global and detailed routing, the final stage and GDS |
+| `make cts`, `grt`, `route`, `eco`, `gds` | clock tree, global and detailed routing, the ECO on the routed database (`SKIP_ECO=1` passes the routed database on), the final stage and GDS |
 | `make check-clock` | insertion delay, skew and clock slew at every corner and mode |
 | `make own-checks` | scan shift through every chain, four-state reset simulation, layout figures |
-| `make signoff` | everything through GDS, then `signoff run signoff/vgu.toml`, the own checks and the clock check on `6_final.odb` (about four hours on 8 threads; outside CI); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make views` | the hand-off views from the final database into `build/views`: GDS, LEF abstract, netlists, SPEF, the SDC of each mode and a Liberty model for each corner |
+| `make signoff` | both revisions through GDS, each with `signoff run` (`signoff/vgu.toml`, `signoff/vgu_final.toml`), the own checks and the clock check on `6_final.odb`, then `make compare-revisions` and its bad case (several hours on 8 threads; outside CI); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make final-source`, `make final-TARGET` | the final revision: the base's RTL, model and testbench with `eco/*.patch` applied under `build/final/src`, and any target of this table run for it into `build/final/vgu`, starting from the base's floorplan database |
+| `make compare-revisions` | die, core, every pin shape and every SRAM place of the two revisions' final databases must be identical (`compare-revisions-bad` shows it failing on a copy with one SRAM and one pin moved) |
+| `make views`, `make final-views` | the hand-off views of each revision into `build/views/base` and `build/views/final`: GDS, LEF abstract, netlists, SPEF, a standalone SDC for each mode and corner (port budgets resolved to numbers, checked against the mode SDCs, `views-bad` fails), and a Liberty model for each corner |
 | `make report-route`, `routed-map` | routed timing at each corner with the grant loop, and the routed picture |
 | `make model` | the Murphi models of the buffer protocol (outside CI; `make model-negative` shows each failing on a broken variant) |
 
@@ -99,7 +113,8 @@ Set `NUM_CORES` to pin the thread count (default 8).
 | `tb/`, `model/` | the self-checking testbench, the reference model, the SRAM model and the clock gate cell model |
 | `constraints/` | SDC by mode: `vgu_func.sdc`, `vgu_shift.sdc`, and the flow's SDC |
 | `flow/`, `Makefile` | the Tcl flow on OpenROAD-flow-scripts |
-| `scripts/` | the landing checks, the floorplan check and the own sign-off checks |
-| `signoff/` | the sign-off configuration and the specification's locked limits |
+| `scripts/` | the landing checks, the floorplan check, the revision compare and the own sign-off checks |
+| `eco/` | the final revision's patches to the base's RTL, model and testbench |
+| `signoff/` | the sign-off configurations of both revisions, the pending list and the specification's locked limits |
 | `doc/` | the plan, the interface specification, the design review and the protocol models |
 | `runs/` | the table of runs and a record of each run that decided something |
