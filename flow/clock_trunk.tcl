@@ -13,6 +13,46 @@ if {[llength $terms] != 1} {
   utl::error FLW 950 "clk drives [llength $terms] pins, not only the clock mux"
 }
 set mux [[lindex $terms 0] getInst]
+
+# CLOCK MUX AS ONE AO22
+# Synthesis maps 'select ? scan_clock : clock' to an AO21 for clk with an AND2 in front of it for
+# scan_clk, so that in shift mode every arrival is one AND2 later (13 ps at SS in r13, whose shift
+# insertion missed the limit by 1.1 ps). One AO22 takes both clocks through a single stage:
+# (clock & !select) | (scan_clock & select), with the select inverter that synthesis made.
+proc pin_net {inst pin} { return [[$inst findITerm $pin] getNet] }
+set clk_net [[$block findBTerm clk] getNet]
+set scan_net [[$block findBTerm scan_clk] getNet]
+set gate {}
+foreach term [$scan_net getITerms] {
+  if {[$term isInputSignal]} { lappend gate [$term getInst] }
+}
+if {[llength $gate] != 1 || ![string match AND2x* [[[lindex $gate 0] getMaster] getName]]
+    || ![string match AO21x* [[$mux getMaster] getName]]} {
+  utl::error FLW 956 "the clock mux is not the AND2 and AO21 that synthesis makes"
+}
+set gate [lindex $gate 0]
+set gate_other [expr {[pin_net $gate A] eq $scan_net ? "B" : "A"}]
+set mux_other [expr {[pin_net $mux A1] eq $clk_net ? "A2" : "A1"}]
+set select_net [pin_net $gate $gate_other]
+set select_inverted [pin_net $mux $mux_other]
+set out_net [pin_net $mux Y]
+if {[pin_net $mux B] ne [pin_net $gate Y] || [llength [[pin_net $gate Y] getITerms]] != 2} {
+  utl::error FLW 956 "the AND2 of scan_clk does not drive the AO21's B pin alone"
+}
+set ao22 [odb::dbInst_create $block [[ord::get_db] findMaster AO22x2_ASAP7_75t_SL] \
+  "[file dirname [$mux getName]]/clock_select"]
+foreach {pin net} [list A1 $clk_net A2 $select_inverted B1 $scan_net B2 $select_net Y $out_net] {
+  [$ao22 findITerm $pin] connect $net
+}
+$ao22 setLocation {*}[$mux getLocation]
+$ao22 setPlacementStatus PLACED
+$ao22 setSourceType NETLIST
+set and_net [pin_net $gate Y]
+utl::info FLW 959 "clock mux [$mux getName] and [$gate getName] replaced by [$ao22 getName] (AO22x2)"
+odb::dbInst_destroy $gate
+odb::dbInst_destroy $mux
+odb::dbNet_destroy $and_net
+set mux $ao22
 set mux_out {}
 foreach term [$mux getITerms] {
   if {[$term isOutputSignal]} { set mux_out [$term getNet] }

@@ -158,7 +158,6 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-global_route -end_incremental
 
 # WIRES TO REROUTE
 set changed_cells [dict create]
@@ -183,7 +182,35 @@ foreach net [$block getNets] {
   odb::dbWire_destroy [$net getWire]
   incr rerouted
 }
-utl::info FLW 973 "[dict size $changed_cells] cells new, resized or moved; wires of $rerouted more nets removed"
+utl::info FLW 975 "[dict size $changed_cells] cells new, resized or moved; wires of $rerouted nets removed"
+
+# CLOCK RULE
+# The clock rule keeps the default width at double spacing. A database routed under an earlier
+# rule of double width (r13: M4.W.3 and M5.W.3 markers and Rect Only router markers on its nets)
+# gets the rule's widths set back to each layer's default, and its nets are routed again.
+set ndr_nets 0
+set rule [$block findNonDefaultRule clock_trunk]
+if {$rule ne "NULL"} {
+  set widened 0
+  foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL"} continue
+    if {[$layer_rule getWidth] > [$layer getWidth]} {
+      $layer_rule setWidth [$layer getWidth]
+      incr widened
+    }
+  }
+  if {$widened} {
+    foreach net [$block getNets] {
+      if {[$net getNonDefaultRule] ne $rule || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr ndr_nets
+    }
+    utl::info FLW 976 "clock rule width set to the default on $widened layers; wires of $ndr_nets nets removed"
+  }
+}
+global_route -end_incremental
 set ::eco_time(repair) [expr {[clock seconds] - $::eco_start}]
 
 # DETAILED ROUTING
@@ -277,6 +304,7 @@ puts $stream [format "%-42s %10d" "scan port buffers" $port_buffers]
 puts $stream [format "%-42s %10d" "delay cells on hold leftovers" $hold_cells]
 puts $stream [format "%-42s %10d" "cells new, resized or moved" [dict size $changed_cells]]
 puts $stream [format "%-42s %10d" "routed nets whose wires the stage removed" $rerouted]
+puts $stream [format "%-42s %10d" "clock nets rerouted at the default width" $ndr_nets]
 puts $stream [format "%-42s %10d" "router markers after routing" $::eco_markers]
 puts $stream [format "%-42s %10d" "detailed route attempts" $attempt]
 puts $stream [format "%-42s %10.1f" "minutes to the first report" [expr {$::eco_time(before) / 60.0}]]

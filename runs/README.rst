@@ -170,6 +170,18 @@ r09 stopped in detailed routing, so its WNS, TNS and hold are the flow's at glob
      - 7,698
      - 45.8 %
      - 3.2 %
+   * - r13
+     - final revision (same-word coalescing) in r12's floorplan, budgeted clock tree
+     - GDS
+     - -30.1
+     - -97.5
+     - -22.8
+     - -12.2
+     - 0
+     - 21
+     - 8,303
+     - 47.8 %
+     - 5.5 %
 
 r02 ran on the first RTL drop, r01 and r03 on the revised lane issue window, r04 and r05 also on the revised command decoder and pass sequencer, r06 also on the revised write queue and pass sequencer, r07 also on the issue pointer that the grant selects, and r08 on the RTL of the trial netlist with a reorder depth of 6.
 r09 started from r08's placed database.
@@ -177,3 +189,4 @@ r10 was built by ``make`` from synthesis; its WNS, TNS, hold and grant loop are 
 Its area, utilization and SLVT share are the layout figures of ``6_final.odb``.
 r11 started from r10's placed database and is read the same way; r10 stays the reference run.
 r12 was built by ``make`` on the frozen base with the row gap and the new grid, and is read as r10; it is the base's reference run from now on.
+r13 is the final revision, built from r12's floorplan database with the budgeted clock tree, and read as r10; its DRC count is the router's 21 Rect Only markers on the double-width clock nets.
