@@ -73,12 +73,12 @@ $(STAMPS)/place.key: KEY = cat $(STAMPS)/global_place.done; sha256sum flow/repai
 $(STAMPS)/cts.key: KEY = cat $(STAMPS)/place.done; \
   sha256sum flow/clock_trunk.tcl flow/clock_sinks.tcl flow/clock_repair.tcl flow/scan_stitch.tcl flow/grant_loop.tcl \
     constraints/vgu_flow.sdc; $(call section,CLOCK TREE AND REPAIR)
-$(STAMPS)/grt.key: KEY = cat $(STAMPS)/cts.done; sha256sum flow/route_layers.tcl flow/global_route.tcl flow/grant_loop.tcl; \
+$(STAMPS)/grt.key: KEY = cat $(STAMPS)/cts.done; sha256sum flow/route_layers.tcl flow/global_route.tcl flow/grant_loop.tcl flow/reports.tcl; \
   $(call section,ROUTING)
 $(STAMPS)/route.key: KEY = cat $(STAMPS)/grt.done; sha256sum flow/detail_route.tcl; $(call section,ROUTING)
 $(STAMPS)/eco.key: KEY = cat $(STAMPS)/route.done; sha256sum flow/eco_extract.tcl flow/eco.tcl flow/final_rc.tcl flow/detail_route.tcl \
   flow/route_layers.tcl; $(call section,ECO); echo "skip $(SKIP_ECO)"
-$(STAMPS)/final.key: KEY = cat $(STAMPS)/eco.done; sha256sum flow/final_rc.tcl flow/final_timing.tcl; \
+$(STAMPS)/final.key: KEY = cat $(STAMPS)/eco.done; sha256sum flow/final_rc.tcl flow/final_timing.tcl flow/reports.tcl; \
   $(call section,FINISHING)
 
 # STAGES

@@ -11,11 +11,5 @@ estimate_parasitics -global_routing
 report_tns -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-foreach corner $::env(CORNERS) {
-  puts "Corner $corner"
-  report_checks -path_delay max -corner $corner -format end -digits 1
-  report_checks -path_delay min -corner $corner -format end -digits 1
-}
-report_clock_skew -digits 1
-report_checks -path_delay max -fields {fanout capacitance slew} -digits 1
-report_checks -path_delay min -digits 1
+source $::env(VGU_ROOT)/flow/reports.tcl
+corner_reports

@@ -33,3 +33,16 @@ proc grant_loop_points {} {
   set sram_pins [get_pins {g_bank*sram/macro/addr_in* g_bank*sram/macro/ce_in}]
   list $requests $arbiters $lane_registers $sram_pins
 }
+
+# Each corner's worst setup and hold endpoints, then the clock skew and the worst setup and hold
+# paths in full, as the global route and final stages print them
+proc corner_reports {} {
+  foreach corner $::env(CORNERS) {
+    puts "Corner $corner"
+    report_checks -path_delay max -corner $corner -format end -digits 1
+    report_checks -path_delay min -corner $corner -format end -digits 1
+  }
+  report_clock_skew -digits 1
+  report_checks -path_delay max -fields {fanout capacitance slew} -digits 1
+  report_checks -path_delay min -digits 1
+}
