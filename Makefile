@@ -115,10 +115,12 @@ $(STAMPS)/route.done: $(STAMPS)/grt.done $(STAMPS)/route.key
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(STAMPS)/route.key $@
 
-# ECO on the routed database. The route stage's database is kept as 5_route_pre_eco.odb, and it is
-# copied again whenever 5_route.odb is not the ECO's own output. SKIP_ECO=1 passes the routed
+# ECO on the routed database, in rounds of repair, incremental routing and extraction, until a round
+# ends clean or VGU_ECO_ROUNDS have run. The route stage's database is kept as 5_route_pre_eco.odb,
+# and it is copied again whenever 5_route.odb is not the ECO's own output. SKIP_ECO=1 passes the routed
 # database on as it is, for a run whose routed timing needs no repair.
 SKIP_ECO ?= 0
+VGU_ECO_ROUNDS := $(shell awk '$$1 == "export" && $$2 == "VGU_ECO_ROUNDS" { print $$4 }' flow/config.mk)
 $(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.key
 ifeq ($(SKIP_ECO),1)
 	@echo "ECO skipped (SKIP_ECO=1): the final stage takes 5_route.odb as routed"
@@ -127,9 +129,17 @@ else
 	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_pre_eco.odb; cp $(RESULTS)/5_route.sdc $(RESULTS)/5_route_pre_eco.sdc; \
 	  rm -f $(RESULTS)/5_route_pre_eco.spef; fi
 	test -f $(RESULTS)/5_route_pre_eco.spef || $(call run,flow/eco_extract.tcl,5_4_eco_extract)
-	$(call run,flow/eco.tcl,5_4_eco)
-	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
-	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
+	for ext in odb sdc spef; do cp $(RESULTS)/5_route_pre_eco.$$ext $(RESULTS)/5_4_eco_in.$$ext; done
+	rm -f $(BUILD_DIR)/reports/5_4_eco_round*.rpt
+	test -n "$(VGU_ECO_ROUNDS)" || { echo "no VGU_ECO_ROUNDS in flow/config.mk"; exit 1; }
+	for round in $$(seq 1 $(VGU_ECO_ROUNDS)); do \
+	  $(call run,flow/eco.tcl,5_4_eco_round$$round) VGU_ECO_ROUND=$$round; \
+	  if grep -q '^ECO STATE clean before' $(BUILD_DIR)/reports/5_4_eco_round$$round.rpt; then break; fi; \
+	  for ext in odb sdc spef; do mv $(RESULTS)/5_4_eco.$$ext $(RESULTS)/5_4_eco_in.$$ext; done; \
+	  if grep -q '^ECO STATE clean after' $(BUILD_DIR)/reports/5_4_eco_round$$round.rpt; then break; fi; \
+	done
+	cp $(RESULTS)/5_4_eco_in.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_4_eco_in.sdc $(RESULTS)/5_route.sdc
 	cd $(RESULTS) && sha256sum 5_route.odb > 5_4_eco.sha256
 endif
 	cp $(STAMPS)/eco.key $@

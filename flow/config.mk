@@ -111,6 +111,12 @@ export VGU_ECO_PORT_BUFFER        = BUFx2_ASAP7_75t_R
 export VGU_ECO_HOLD_CELL          = HB1xp67_ASAP7_75t_R
 export VGU_ECO_HOLD_CELL_SETUP    = 60
 export VGU_ECO_ROUTE_ITERATIONS   = 15
+# Rounds of repair and routing, each on the extracted parasitics of the round before. r13's first
+# round repaired setup to 0 ps on estimates for the changed nets and read -19.6 ps once routed, and
+# left a fanout-113 net of the fill at 331 ps of slew, so a round repairs setup to a margin, and
+# the next one sees what the routing of the last made of it.
+export VGU_ECO_ROUNDS             = 3
+export VGU_ECO_SETUP_MARGIN       = 10
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL  = $(VGU_ROOT)/flow/final_rc.tcl

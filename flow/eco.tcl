@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::eco_start [clock seconds]
-set ::eco_report $::env(REPORTS_DIR)/5_4_eco.rpt
+set ::eco_round $::env(VGU_ECO_ROUND)
+set ::eco_report $::env(REPORTS_DIR)/5_4_eco_round$::eco_round.rpt
 
 # Setup and hold WNS, TNS and failing endpoints at each corner, with the slew, capacitance and
 # cell counts, kept for the table at the end
@@ -42,28 +43,54 @@ proc eco_figures {label} {
   }
 }
 
+# No endpoint below zero and no slew or capacitance violation at any corner
+proc eco_clean {label} {
+  dict for {name value} [dict get $::eco_figures $label] {
+    if {([string match {* endpoints below zero *} $name] || [string match {slew and capacitance *} $name])
+        && $value != 0} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # DESIGN
-# The Makefile keeps the routed database as it came from the route stage, so that the stage can
-# run again from it.
-load_design 5_route_pre_eco.odb 5_route_pre_eco.sdc
+# Each round reads 5_4_eco_in, which the Makefile sets to the routed database as it came from the
+# route stage for the first round, and to the last round's output after that.
+load_design 5_4_eco_in.odb 5_4_eco_in.sdc
 source $::env(VGU_ROOT)/flow/final_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # TIMING BEFORE
-# The routed database's SPEF comes from flow/eco_extract.tcl in a session of its own, because
+# The first round's SPEF comes from flow/eco_extract.tcl in a session of its own, because
 # extract_parasitics rewrites every wire in ordered form, and the router then finds about a million
-# violations in the rewritten wires. The routed SDC is kept as it is: its port delays refer to
+# violations in the rewritten wires; a later round reads the SPEF that the round before extracted
+# after it had written its database. The routed SDC is kept as it is: its port delays refer to
 # register clock pins, and OpenSTA crashes once such a delay is replaced, as it would be if the
 # flow SDC were sourced on top.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_route_pre_eco.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_in.spef
 }
 set_propagated_clock [all_clocks]
 eco_figures before
 report_checks -path_delay max -fields {fanout capacitance slew} -digits 1
 report_checks -path_delay min -digits 1
 set ::eco_time(before) [expr {[clock seconds] - $::eco_start}]
+
+# A round that finds nothing to repair writes its report and ends; the Makefile then keeps its input.
+if {[eco_clean before]} {
+  set stream [open $::eco_report w]
+  puts $stream "ECO round $::eco_round of the routed database, written by flow/eco.tcl"
+  puts $stream "Extracted parasitics (OpenRCX), propagated clocks, flow SDC; slack in ps\n"
+  dict for {name value} [dict get $::eco_figures before] {
+    puts $stream [format "%-42s %10s" $name $value]
+  }
+  puts $stream "\nECO STATE clean before repair"
+  close $stream
+  puts "\n[exec cat $::eco_report]"
+  exit
+}
 
 # CELLS AND NETS AS ROUTED
 # A net is rerouted when its pins change or move, so the masters, places and pins are kept here.
@@ -116,8 +143,8 @@ foreach bterm [$block getBTerms] {
 # repair_design warns that there are no estimated parasitics (EST-0027). It works on the extracted
 # ones all the same and estimates only the nets that it changes.
 repair_design -slew_margin $::env(VGU_ECO_SLEW_MARGIN) -cap_margin $::env(VGU_ECO_SLEW_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
-repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(VGU_ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
+repair_timing -hold -setup_margin $::env(VGU_ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # HOLD LEFTOVERS
 # repair_timing -hold leaves a few endpoints below zero in every pass (RSZ-0064). Each of them gets
@@ -291,7 +318,7 @@ set ::eco_time(total) [expr {[clock seconds] - $::eco_start}]
 
 # REPORT
 set stream [open $::eco_report w]
-puts $stream "ECO of [file tail $::env(RESULTS_DIR)/5_route_pre_eco.odb], written by flow/eco.tcl"
+puts $stream "ECO round $::eco_round of the routed database, written by flow/eco.tcl"
 puts $stream "Extracted parasitics (OpenRCX), propagated clocks, flow SDC; slack in ps\n"
 puts $stream [format "%-42s %10s %10s" figure before after]
 dict for {name value} [dict get $::eco_figures before] {
@@ -311,5 +338,6 @@ puts $stream [format "%-42s %10.1f" "minutes to the first report" [expr {$::eco_
 puts $stream [format "%-42s %10.1f" "minutes to the end of repair" [expr {$::eco_time(repair) / 60.0}]]
 puts $stream [format "%-42s %10.1f" "minutes to the end of routing" [expr {$::eco_time(route) / 60.0}]]
 puts $stream [format "%-42s %10.1f" "minutes in all" [expr {$::eco_time(total) / 60.0}]]
+puts $stream "\nECO STATE [expr {[eco_clean after] ? "clean" : "open"}] after routing"
 close $stream
 puts "\n[exec cat $::eco_report]"
