@@ -367,7 +367,7 @@ Budget at SS, func mode, on the path to the latest register:
      - delay (ps)
      - arrival (ps)
    * - port and clock mux
-     - port driver, AO21x2
+     - port driver, AO22x2
      - 25
      - 25
    * - trunk
@@ -410,11 +410,12 @@ The skew at SS is the latest register less the earliest SRAM:
      - 50.3
 
 The branch means span 301.8 to 331.0 ps after the balance.
-The latest register is 12 ps over the 320 ps target, and shift mode adds 13 ps to that (345.2 ps), so the routed tree may come close to the limit.
+The latest register is 12 ps over the 320 ps target, so the routed tree may come close to the limit.
 The SRAMs are clocked 26 to 36 ps ahead of the mean of the registers that feed them (318 ps).
 The grant loop's request registers and the ungated lane issue registers lie within 23 ps of each other (302.0 to 324.7 ps), and lane 3's request registers are 4.4 ps later than lane 6's on average.
 
-In shift mode ``scan_clk`` reaches the mux output 13 ps after ``clk`` would, and every arrival moves by that much.
+The clock mux is one AO22x2, ``(clk & !scan_mode) | (scan_clk & scan_mode)``, which the tree step puts in place of the AND2 and AO21 that synthesis makes for ``scan_mode ? scan_clk : clk``.
+With the AND2, ``scan_clk`` reached the mux output 13 ps after ``clk`` (r13: 351.1 ps of insertion in shift mode against 337.8 ps in func mode); through the AO22 both clocks pass one stage.
 At the typical and fast corners the tree scales down with the cells.
 
 Registers on port paths must lie within about 45 ps of the mean clock arrival, because the port budgets count from it.
