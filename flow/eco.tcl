@@ -43,6 +43,12 @@ proc eco_figures {label} {
   }
 }
 
+# A cell's master without its threshold flavour: the flavours of a cell share one layout.
+proc eco_footprint {master} {
+  regsub {_ASAP7_75t_(SL|L|R)$} $master {} footprint
+  return $footprint
+}
+
 # No endpoint below zero and no slew or capacitance violation at any corner
 proc eco_clean {label} {
   dict for {name value} [dict get $::eco_figures $label] {
@@ -143,7 +149,12 @@ foreach bterm [$block getBTerms] {
 # repair_design warns that there are no estimated parasitics (EST-0027). It works on the extracted
 # ones all the same and estimates only the nets that it changes.
 repair_design -slew_margin $::env(VGU_ECO_SLEW_MARGIN) -cap_margin $::env(VGU_ECO_SLEW_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(VGU_ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
+# Setup is repaired by sizing, threshold swaps and pin swaps only. In r13's first round the buffers
+# and clones that setup repair added were routed around what was already there, and the worst
+# path ended 13 ps worse than before (a clone 150 ps of wire away from its driver), while sizing
+# works on wires whose parasitics are extracted.
+repair_timing -setup -setup_margin $::env(VGU_ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -hold -setup_margin $::env(VGU_ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # HOLD LEFTOVERS
@@ -176,7 +187,8 @@ report_worst_slack -min -digits 1
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before [$inst getName]]} continue
-  if {[lindex [dict get $cells_before [$inst getName]] 0] ne [[$inst getMaster] getName]} continue
+  set master_before [lindex [dict get $cells_before [$inst getName]] 0]
+  if {[eco_footprint $master_before] ne [eco_footprint [[$inst getMaster] getName]]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
@@ -190,8 +202,13 @@ check_placement -verbose
 set changed_cells [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} {
+  set now [list [eco_footprint [[$inst getMaster] getName]] {*}[$inst getLocation] [$inst getOrient]]
+  if {![dict exists $cells_before $name]} {
+    dict set changed_cells $name 1
+    continue
+  }
+  set before [dict get $cells_before $name]
+  if {[list [eco_footprint [lindex $before 0]] {*}[lrange $before 1 end]] ne $now} {
     dict set changed_cells $name 1
   }
 }
@@ -209,7 +226,7 @@ foreach net [$block getNets] {
   odb::dbWire_destroy [$net getWire]
   incr rerouted
 }
-utl::info FLW 975 "[dict size $changed_cells] cells new, resized or moved; wires of $rerouted nets removed"
+utl::info FLW 975 "[dict size $changed_cells] cells new, moved or resized (threshold swaps aside); wires of $rerouted nets removed"
 
 # CLOCK RULE
 # The clock rule keeps the default width at double spacing. A database routed under an earlier
@@ -329,7 +346,7 @@ puts $stream [format "%-42s %10d" "cells added" \
   [expr {[dict get $::eco_figures after cells] - [dict get $::eco_figures before cells]}]]
 puts $stream [format "%-42s %10d" "scan port buffers" $port_buffers]
 puts $stream [format "%-42s %10d" "delay cells on hold leftovers" $hold_cells]
-puts $stream [format "%-42s %10d" "cells new, resized or moved" [dict size $changed_cells]]
+puts $stream [format "%-42s %10d" "cells new, moved or resized (not by threshold)" [dict size $changed_cells]]
 puts $stream [format "%-42s %10d" "routed nets whose wires the stage removed" $rerouted]
 puts $stream [format "%-42s %10d" "clock nets rerouted at the default width" $ndr_nets]
 puts $stream [format "%-42s %10d" "router markers after routing" $::eco_markers]
