@@ -75,10 +75,6 @@ set block [ord::get_db_block]
 # after it had written its database. The routed SDC is kept as it is: its port delays refer to
 # register clock pins, and OpenSTA crashes once such a delay is replaced, as it would be if the
 # flow SDC were sourced on top.
-# Placement estimates are made first, so that repair has a parasitics source for the nets that it
-# changes (without one it gives them no wire at all, EST-0027); the SPEF read after them replaces
-# the estimates of every net, and an unchanged net keeps its extracted parasitics through repair.
-estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_in.spef
 }
@@ -150,6 +146,8 @@ foreach bterm [$block getBTerms] {
 }
 
 # REPAIR
+# repair_design warns that there are no estimated parasitics (EST-0027). It works on the extracted
+# ones all the same and estimates only the nets that it changes.
 repair_design -slew_margin $::env(VGU_ECO_SLEW_MARGIN) -cap_margin $::env(VGU_ECO_SLEW_MARGIN) -verbose
 # Setup is repaired by sizing, threshold swaps and pin swaps only. In r13's first round the buffers
 # and clones that setup repair added were routed around what was already there, and the worst
