@@ -104,13 +104,16 @@ override export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLE
 # ECO
 # Repair on the routed database with extracted parasitics, before the final stage. Hold is repaired
 # to HOLD_SLACK_MARGIN.
-export VGU_ECO_SLEW_MARGIN        = 5
 export VGU_ECO_PORT_BUFFER        = BUFx2_ASAP7_75t_R
 # The delay cell for hold endpoints that repair leaves below zero, used only where setup has this
 # much slack (ps)
 export VGU_ECO_HOLD_CELL          = HB1xp67_ASAP7_75t_R
 export VGU_ECO_HOLD_CELL_SETUP    = 60
 export VGU_ECO_ROUTE_ITERATIONS   = 15
+# A net whose driver cannot be upsized further is split into groups of this many loads, each behind
+# one such buffer.
+export VGU_ECO_SPLIT_LOADS        = 32
+export VGU_ECO_SPLIT_BUFFER       = BUFx12f_ASAP7_75t_L
 # Rounds of repair and routing, each on the extracted parasitics of the round before. r13's first
 # round repaired setup to 0 ps on estimates for the changed nets and read -19.6 ps once routed, and
 # left a fanout-113 net of the fill at 331 ps of slew, so a round repairs setup to a margin, and

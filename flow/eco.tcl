@@ -146,9 +146,141 @@ foreach bterm [$block getBTerms] {
 }
 
 # REPAIR
-# repair_design warns that there are no estimated parasitics (EST-0027). It works on the extracted
-# ones all the same and estimates only the nets that it changes.
-repair_design -slew_margin $::env(VGU_ECO_SLEW_MARGIN) -cap_margin $::env(VGU_ECO_SLEW_MARGIN) -verbose
+# Pins over the slew or capacitance limit get their net's driver upsized, one drive step a pass, by
+# replace_cell, which keeps the net's extracted parasitics. repair_design was used first: in r13 the
+# nets that it changed lost their extracted wires in the timing that setup repair then saw (EST-0027),
+# the fill's worst path read as met and was left alone, and 25 pins were still over the limit once
+# routed. Clock nets are left to the tree.
+proc eco_drive {name} {
+  if {![regexp {^(.+)x([0-9]+)(p([0-9]+))?f?_ASAP7_75t_(SL|L|R)$} $name -> stem whole - frac vt]} { return {} }
+  return [list $stem $vt [expr {$frac eq "" ? double($whole) : double("$whole.$frac")}]]
+}
+
+proc eco_stronger {inst} {
+  set drive [eco_drive [[$inst getMaster] getName]]
+  if {$drive eq ""} { return "" }
+  lassign $drive stem vt strength
+  set terms [lsort [lmap term [[$inst getMaster] getMTerms] { $term getName }]]
+  set best ""
+  set best_strength 1e9
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set other [eco_drive [$master getName]]
+      if {$other eq "" || [lindex $other 0] ne $stem || [lindex $other 1] ne $vt} continue
+      set other_strength [lindex $other 2]
+      if {$other_strength <= $strength || $other_strength >= $best_strength} continue
+      if {[lsort [lmap term [$master getMTerms] { $term getName }]] ne $terms} continue
+      set barred 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern [$master getName]]} { set barred 1 }
+      }
+      if {$barred} continue
+      set best [$master getName]
+      set best_strength $other_strength
+    }
+  }
+  return $best
+}
+
+proc eco_slew_drivers {} {
+  set block [ord::get_db_block]
+  set drivers [dict create]
+  foreach corner $::env(CORNERS) {
+    set file $::env(REPORTS_DIR)/5_4_eco_slew_pass.rpt
+    report_check_types -max_slew -max_capacitance -scenes $corner -violators > $file
+    set stream [open $file]
+    set lines [split [read $stream] \n]
+    close $stream
+    foreach line $lines {
+      if {![string match {*(VIOLATED)*} $line]} continue
+      set pin [get_pins -quiet [lindex $line 0]]
+      if {$pin eq ""} continue
+      set net [get_nets -of_objects $pin]
+      set db_net [$block findNet [get_full_name $net]]
+      if {$db_net ne "NULL" && [$db_net getSigType] eq "CLOCK"} continue
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+        if {$inst ne "NULL"} { dict set drivers [$inst getName] $inst }
+      }
+    }
+  }
+  return $drivers
+}
+
+# A net whose driver is already the strongest of its kind (the fill's broadcast nets, with over 100
+# loads behind a BUFx24 in r13) has its loads split by place into groups of at most
+# VGU_ECO_SPLIT_LOADS, each behind a buffer at the group's centre. The new nets have no extracted
+# wires in this session; the next round reads them as routed.
+proc eco_split {inst} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set out ""
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} { set out [$term getNet] }
+  }
+  if {$out eq ""} { return 0 }
+  set loads {}
+  foreach term [$out getITerms] {
+    if {![$term isInputSignal]} continue
+    lassign [$term getAvgXY] found x y
+    if {!$found} { lassign [[$term getInst] getLocation] x y }
+    lappend loads [list [$term getInst] [[$term getMTerm] getName] $x $y]
+  }
+  set size $::env(VGU_ECO_SPLIT_LOADS)
+  set groups [expr {int(ceil([llength $loads] / double($size)))}]
+  if {$groups < 2} { return 0 }
+  # Bands by x, then each band ordered by y, so that a group is a compact patch.
+  set loads [lsort -real -index 2 $loads]
+  set group 0
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set members [lrange $loads $first [expr {$first + $size - 1}]]
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $members {
+      lassign $load load_inst term x y
+      lappend pins [get_pins "[$load_inst getName]/$term"]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $members] / $dbu}]
+    set y [expr {$sum_y / [llength $members] / $dbu}]
+    incr group
+    set stem "eco_split_[incr ::eco_split_count]"
+    insert_buffer -buffer_cell $::env(VGU_ECO_SPLIT_BUFFER) -load_pins $pins -location [list $x $y] \
+      -buffer_name $stem -net_name ${stem}_net
+  }
+  return $group
+}
+
+set ::eco_split_count 0
+set slew_upsized 0
+set slew_split 0
+for {set pass 1} {$pass <= 6} {incr pass} {
+  set drivers [eco_slew_drivers]
+  if {![dict size $drivers]} break
+  set changed 0
+  dict for {name inst} $drivers {
+    set stronger [eco_stronger $inst]
+    if {$stronger eq ""} {
+      set buffers [eco_split $inst]
+      if {$buffers} {
+        utl::info FLW 979 "loads of $name ([[$inst getMaster] getName]) split behind $buffers buffers"
+        incr slew_split
+        incr changed
+      } else {
+        utl::warn FLW 977 "no stronger cell and no split for $name ([[$inst getMaster] getName]) on a slew or capacitance miss"
+      }
+      continue
+    }
+    replace_cell [get_cells $name] $stronger
+    incr slew_upsized
+    incr changed
+  }
+  utl::info FLW 978 "slew pass $pass: [dict size $drivers] drivers of pins over the limit, $changed upsized"
+  if {!$changed} break
+}
+
 # Setup is repaired by sizing, threshold swaps and pin swaps only. In r13's first round the buffers
 # and clones that setup repair added were routed around what was already there, and the worst
 # path ended 13 ps worse than before (a clone 150 ps of wire away from its driver), while sizing
@@ -345,6 +477,8 @@ puts $stream ""
 puts $stream [format "%-42s %10d" "cells added" \
   [expr {[dict get $::eco_figures after cells] - [dict get $::eco_figures before cells]}]]
 puts $stream [format "%-42s %10d" "scan port buffers" $port_buffers]
+puts $stream [format "%-42s %10d" "drivers upsized for slew or capacitance" $slew_upsized]
+puts $stream [format "%-42s %10d" "nets split for slew or capacitance" $slew_split]
 puts $stream [format "%-42s %10d" "delay cells on hold leftovers" $hold_cells]
 puts $stream [format "%-42s %10d" "cells new, moved or resized (not by threshold)" [dict size $changed_cells]]
 puts $stream [format "%-42s %10d" "routed nets whose wires the stage removed" $rerouted]
