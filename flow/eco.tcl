@@ -313,6 +313,11 @@ utl::info FLW 972 "$hold_cells delay cells on hold endpoints that repair left"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# The grant loop bound that PRE_GLOBAL_ROUTE_TCL set for the repairs is released, so that the
+# figures after routing are against the clock alone, as those before (r14's first round read the
+# loop's -17.5 ps against the bound as a setup miss).
+grant_loop_release
+
 # LEGALIZATION
 # Only new and resized cells may move. The others are locked while they are legalized, and their
 # status is restored afterwards.
