@@ -183,7 +183,6 @@ proc eco_stronger {inst} {
 }
 
 proc eco_slew_drivers {} {
-  set block [ord::get_db_block]
   set drivers [dict create]
   foreach corner $::env(CORNERS) {
     set file $::env(REPORTS_DIR)/5_4_eco_slew_pass.rpt
@@ -195,12 +194,12 @@ proc eco_slew_drivers {} {
       if {![string match {*(VIOLATED)*} $line]} continue
       set pin [get_pins -quiet [lindex $line 0]]
       if {$pin eq ""} continue
+      # Names are matched through the timer's objects: the database's names carry escaped brackets.
       set net [get_nets -of_objects $pin]
-      set db_net [$block findNet [get_full_name $net]]
-      if {$db_net ne "NULL" && [$db_net getSigType] eq "CLOCK"} continue
+      if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
       foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
-        set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
-        if {$inst ne "NULL"} { dict set drivers [$inst getName] $inst }
+        set cell [get_cells -of_objects $driver]
+        dict set drivers [get_full_name $cell] [list [sta::sta_to_db_inst $cell] $cell $net]
       }
     }
   }
@@ -211,46 +210,30 @@ proc eco_slew_drivers {} {
 # loads behind a BUFx24 in r13) has its loads split by place into groups of at most
 # VGU_ECO_SPLIT_LOADS, each behind a buffer at the group's centre. The new nets have no extracted
 # wires in this session; the next round reads them as routed.
-proc eco_split {inst} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set out ""
-  foreach term [$inst getITerms] {
-    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} { set out [$term getNet] }
-  }
-  if {$out eq ""} { return 0 }
+proc eco_split {net} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set loads {}
-  foreach term [$out getITerms] {
-    if {![$term isInputSignal]} continue
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    set term [sta::sta_to_db_pin $pin]
     lassign [$term getAvgXY] found x y
     if {!$found} { lassign [[$term getInst] getLocation] x y }
-    lappend loads [list [$term getInst] [[$term getMTerm] getName] $x $y]
+    lappend loads [list $pin $x $y]
   }
   set size $::env(VGU_ECO_SPLIT_LOADS)
   set groups [expr {int(ceil([llength $loads] / double($size)))}]
   if {$groups < 2} { return 0 }
-  # Bands by x, then each band ordered by y, so that a group is a compact patch.
-  set loads [lsort -real -index 2 $loads]
-  set group 0
+  # Bands by x, so that a group is a compact patch of the loads.
+  set loads [lsort -real -index 1 $loads]
   for {set first 0} {$first < [llength $loads]} {incr first $size} {
     set members [lrange $loads $first [expr {$first + $size - 1}]]
-    set pins {}
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach load $members {
-      lassign $load load_inst term x y
-      lappend pins [get_pins "[$load_inst getName]/$term"]
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set x [expr {$sum_x / [llength $members] / $dbu}]
-    set y [expr {$sum_y / [llength $members] / $dbu}]
-    incr group
+    set pins [lmap load $members { lindex $load 0 }]
+    set x [expr {[tcl::mathop::+ 0.0 {*}[lmap load $members { lindex $load 1 }]] / [llength $members] / $dbu}]
+    set y [expr {[tcl::mathop::+ 0.0 {*}[lmap load $members { lindex $load 2 }]] / [llength $members] / $dbu}]
     set stem "eco_split_[incr ::eco_split_count]"
     insert_buffer -buffer_cell $::env(VGU_ECO_SPLIT_BUFFER) -load_pins $pins -location [list $x $y] \
       -buffer_name $stem -net_name ${stem}_net
   }
-  return $group
+  return $groups
 }
 
 set ::eco_split_count 0
@@ -260,10 +243,11 @@ for {set pass 1} {$pass <= 6} {incr pass} {
   set drivers [eco_slew_drivers]
   if {![dict size $drivers]} break
   set changed 0
-  dict for {name inst} $drivers {
+  dict for {name driver} $drivers {
+    lassign $driver inst cell net
     set stronger [eco_stronger $inst]
     if {$stronger eq ""} {
-      set buffers [eco_split $inst]
+      set buffers [eco_split $net]
       if {$buffers} {
         utl::info FLW 979 "loads of $name ([[$inst getMaster] getName]) split behind $buffers buffers"
         incr slew_split
@@ -273,7 +257,7 @@ for {set pass 1} {$pass <= 6} {incr pass} {
       }
       continue
     }
-    replace_cell [get_cells $name] $stronger
+    replace_cell $cell $stronger
     incr slew_upsized
     incr changed
   }
