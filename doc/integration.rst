@@ -90,21 +90,26 @@ The figures below are the latest arrival and the spread over every flop and SRAM
      - mode
      - insertion SS / TT / FF (ps)
      - skew SS / TT / FF (ps)
-   * - base, r10
+   * - base, r14
      - func
-     - 408.9 / 331.9 / 293.2
-     - 102.3 / 90.4 / 86.2
-   * - base, r10
+     - 324.9 / 261.4 / 230.2
+     - 65.2 / 56.5 / 54.3
+   * - base, r14
      - shift
-     - 422.2 / 341.8 / 301.4
-     - 102.3 / 90.4 / 86.2
-   * - base and final, hand-off run
-     - func, shift
-     - from the routed run named in the README
-     - from the routed run named in the README
+     - 323.2 / 259.9 / 228.8
+     - 65.2 / 56.5 / 54.3
+   * - final, r13 after the ECO
+     - func
+     - 323.0 / 258.3 / 225.9
+     - 66.7 / 56.8 / 53.3
+   * - final, r13 after the ECO
+     - shift
+     - 336.3 / 268.3 / 234.1
+     - 66.7 / 56.8 / 53.3
 
-r10 misses both limits, and its latest sink is the clock pin of SRAM bank 15.
-The Liberty model of each corner carries the block's insertion on ``clk`` as ``min_clock_tree_path`` and ``max_clock_tree_path`` (272.4 and 386.4 ps for the rising edge at SS in r10's model), and the chip's tree should balance the ``clk`` pin against its own sinks with those figures.
+Both runs meet both limits; the latest sink is a register (``fill/bank_write_data[267]`` in the base, ``g_lane[3].reorder/g_slot[2].data[40]`` in the final revision), and the SRAMs are clocked ahead of the registers that feed them.
+In the final revision's r13 the clock mux is still synthesis's AND2 and AO21, so shift mode runs 13 ps behind func mode; the base's r14 has the AO22 mux, through which both clocks pass one stage.
+The Liberty model of each corner carries the block's insertion on ``clk`` as ``min_clock_tree_path`` and ``max_clock_tree_path`` (234.5 and 306.4 ps at SS, 185.6 and 247.1 ps at TT, 159.7 and 218.0 ps at FF in r14's models), and the chip's tree should balance the ``clk`` pin against its own sinks with those figures.
 
 Port timing
 -----------
@@ -137,24 +142,32 @@ Clock uncertainty is 27 ps for setup and 8 ps for hold, with 5% on-chip variatio
 Every input except ``lane_result_ready`` goes straight into a register, and every output comes from one.
 ``lane_result_ready`` also enables the lane's result register, so it has about 470 ps inside the block.
 
-For r10, ``make views`` resolved the mean arrival at each corner to these figures.
+``make views`` resolved the mean arrival at each corner to these figures (r14 for the base, r13 after the ECO for the final revision).
 A port delay with ``-max`` counts from the late arrival and one with ``-min`` from the early arrival.
 
 .. list-table::
    :header-rows: 1
 
-   * - mode
+   * - revision, mode
      - SS late / early (ps)
      - TT late / early (ps)
      - FF late / early (ps)
-   * - func (``clk``)
-     - 350.0 / 299.9
-     - 276.1 / 237.8
-     - 237.6 / 204.9
-   * - shift (``scan_clk``)
-     - 384.8 / 333.8
-     - 305.3 / 264.7
-     - 263.6 / 229.5
+   * - base, func (``clk``)
+     - 295.2 / 248.2
+     - 235.5 / 199.3
+     - 204.7 / 174.4
+   * - base, shift (``scan_clk``)
+     - 292.1 / 246.4
+     - 234.1 / 197.9
+     - 203.2 / 174.4
+   * - final, func (``clk``)
+     - 291.2 / 247.7
+     - 232.7 / 198.3
+     - 202.5 / 173.4
+   * - final, shift (``scan_clk``)
+     - 302.7 / 255.5
+     - 241.4 / 204.8
+     - 209.5 / 179.1
 
 Reset
 -----
@@ -168,14 +181,14 @@ In shift mode ``rst_n`` is held high, and the block must be reset after shift be
 Scan
 ----
 
-Full mux-D scan runs in 16 chains from ``scan_in[c]`` to ``scan_out[c]``, balanced within one flop (7,826 scan flops in r10, so chains of 489 and 490).
+Full mux-D scan runs in 16 chains from ``scan_in[c]`` to ``scan_out[c]``, balanced within one flop (7,826 scan flops in the base's r14, chains of 489 and 490; 7,946 in the final revision's r13).
 Shift mode holds ``scan_mode``, ``scan_en`` and ``rst_n`` high and clocks every flop from ``scan_clk``.
 The SRAMs are not scanned.
 
 The flow stitches the chains by placement after global placement and stitches them again once the clock tree is built, so that the flops of one clock net follow each other in a chain (``flow/scan_stitch.tcl``).
 Every scan port then meets a ``BUFx4f_ASAP7_75t_R`` of its own beside its pin.
 The flow builds both revisions this way.
-r10 predates that step and has chains stitched by placement only, and four of its scan ports (``scan_in[2]``, ``scan_out[2]``, ``scan_out[8]``, ``scan_out[9]``) meet logic with no buffer between.
+r10 predated that step; r12, r13 and r14 were built with it.
 
 The kit's scan flop has only an inverted output, so a chain inverts at every flop whose output it takes.
 The chain order and the inversions come with the netlist, and ``make own-checks`` shifts a pattern through every chain of the routed netlist.
@@ -205,14 +218,14 @@ Each rail has a bump every 43.2 um across and 43.9 um up, each on one of the rai
 A bump's 16 um pad reaches its strap at three points 6 um apart, at its row centre and 6 um above and below it.
 The analysis puts 3 mW into each SRAM, and the static drop is limited to 3% on each rail.
 r10 read 10.9% on VDD and 8.5% on VSS (sign-off ``ir``), most of it along M9 to the M8 straps over the south SRAM row.
-The grid was changed for the next run (M8 at 5.4 um, denser straps over the SRAMs), and the VGU plan (Power) gives the trace and the figures on r10 with that grid.
+The grid was changed from r12 on (M8 at 5.4 um, denser straps over the SRAMs; the VGU plan, Power, gives the trace), and sign-off's ``ir`` reads 2.65% on VDD and 2.58% on VSS in r14, and 2.66% and 2.59% in the final revision's r13 after the ECO.
 The chip's own drop adds to the block's, so the chip's budget must leave room for both.
 
 Views
 -----
 
 ``make views`` writes the hand-off views of a routed revision, the base into ``build/views/base`` and, as ``make final-views``, the final revision into ``build/views/final``.
-It reads ``6_final.odb``, ``6_final.spef`` and ``6_final.gds`` from the revision's results, and for r10 it took 13 minutes on 4 threads.
+It reads ``6_final.odb``, ``6_final.spef`` and ``6_final.gds`` from the revision's results, and for r10 it took 13 minutes on 4 threads (r14 and r13 after the ECO: about 15 minutes each, run side by side).
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +267,7 @@ The figures hold only for the layout that they were resolved on, so the SDCs are
 
 ``make views`` checks each standalone SDC in a fresh session that reads only the Liberty files, ``vgu.v``, ``vgu.spef`` and that SDC (``flow/views_sdc_check.tcl``).
 The setup and hold slack at every port must agree within 1 ps with the slack that the mode SDC gave in the generator's session, and the worst input and output paths are reported in full.
-On r10 the largest difference at any port, mode and corner was 0.001 ps.
+On r14 and on r13 after the ECO the largest difference at any port, mode and corner was 0.001 ps, as on r10.
 ``make views-bad`` runs the same check on a copy of ``vgu_func_slow.sdc`` whose arrival is 2 ps late, and it must fail.
 It does, with 2,540 of 2,640 port slacks off by 2 ps.
 

@@ -182,6 +182,30 @@ r09 stopped in detailed routing, so its WNS, TNS and hold are the flow's at glob
      - 8,303
      - 47.8 %
      - 5.5 %
+   * - r14
+     - budgeted clock tree and AO22 clock mux on r12's placement, ECO
+     - GDS
+     - +22.1
+     - 0
+     - +5.0
+     - +129.5
+     - 0
+     - 0
+     - 7,561
+     - 45.3 %
+     - 4.6 %
+   * - r13 + ECO
+     - the ECO stage on r13's routed database
+     - GDS
+     - +6.1
+     - 0
+     - +3.1
+     - +34.6
+     - 0
+     - 0
+     - 8,313
+     - 47.9 %
+     - 5.6 %
 
 r02 ran on the first RTL drop, r01 and r03 on the revised lane issue window, r04 and r05 also on the revised command decoder and pass sequencer, r06 also on the revised write queue and pass sequencer, r07 also on the issue pointer that the grant selects, and r08 on the RTL of the trial netlist with a reorder depth of 6.
 r09 started from r08's placed database.
@@ -190,3 +214,4 @@ Its area, utilization and SLVT share are the layout figures of ``6_final.odb``.
 r11 started from r10's placed database and is read the same way; r10 stays the reference run.
 r12 was built by ``make`` on the frozen base with the row gap and the new grid, and is read as r10; it is the base's reference run from now on.
 r13 is the final revision, built from r12's floorplan database with the budgeted clock tree, and read as r10; its DRC count is the router's 21 Rect Only markers on the double-width clock nets.
+r14 started from r12's placed database, and r13 + ECO is r13's routed database after the ECO stage of commit a361b5b; both are read as r10, and both are signed off (SIGNOFF PASS).

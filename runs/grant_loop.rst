@@ -70,6 +70,21 @@ The loop is short of the target because its request registers are clocked about 
      - -12.2
      - 337.8 / 273.3 / 241.0
      - r13, commit 5c7f88e
+   * - base
+     - routed, extracted, before the ECO
+     - 122.6
+     - 324.9 / 261.4 / 230.3
+     - r14, commit 104ae50
+   * - base
+     - routed, extracted, after the ECO
+     - 129.5
+     - 324.9 / 261.4 / 230.2
+     - r14, ECO of commit a361b5b
+   * - final
+     - routed, extracted, after the ECO
+     - 34.6
+     - 323.0 / 258.3 / 225.9
+     - r13, ECO of commit a361b5b
 
 Wire model
 ----------

@@ -225,3 +225,24 @@ On the final databases of r12 (base) and r13 (final revision), ``make signoff-re
 
 On r13 the scan shift check first failed with ``no simulation model for ICGx3_ASAP7_75t_SL, ICGx4_ASAP7_75t_SL, ICGx5_ASAP7_75t_SL``: the tree's balance upsizes clock gates, and the check mapped only other flavours of ICGx2 to its model.
 It now maps every drive and flavour of the clock gate to that model, which has the same function; its bad case (one flop with SE tied low) still fails, with 123 bits wrong on r12.
+
+On the signed-off runs, the base's r14 and the final revision's r13 after the ECO, every own check passes (``make signoff-revision``, on ``6_final.odb``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r14, base
+     - r13 after the ECO, final revision
+   * - scan shift
+     - pass, 16 chains of 489 to 490, 7,826 flops, 618 shift cycles
+     - pass, 16 chains of 496 to 497, 7,946 flops, 625 shift cycles
+   * - four-state
+     - pass
+     - pass
+   * - layout figures
+     - pass: grant loop +129.5 ps against 120 (utilization 45.3%, SLVT 4.55%)
+     - pass: grant loop +34.6 ps against setup met (utilization 47.9%, SLVT 5.64%)
+   * - check-clock
+     - pass: func 324.9 / 261.4 / 230.2 ps, shift 323.2 / 259.9 / 228.8 ps, skew 65.2 / 56.5 / 54.3 ps
+     - pass: func 323.0 / 258.3 / 225.9 ps, shift 336.3 / 268.3 / 234.1 ps, skew 66.7 / 56.8 / 53.3 ps

@@ -113,3 +113,58 @@ Open after r13
 * Setup on the fill's write data path and the grant loop, hold on scan inputs, and the slew pins are for the ECO stage, which has not completed a run.
 * The clock rule at the default width, and 1.1 ps less insertion in shift mode, need the next run.
 * The loop needs about 12 ps more, from the ECO or from keeping the loop's registers on one branch as the plan's budget assumes.
+
+ECO and sign-off
+----------------
+
+The ECO stage of commit a361b5b (``runs/eco-stage/record.rst``) ran on r13's routed database and ended clean after one round: 105 cells added (hold buffers and 9 split buffers), 14 drivers upsized for slew, setup repaired by sizing and threshold swaps, the trunk rule's width set back to the default and its 9 nets rerouted, 0 router markers, 29 minutes in all.
+r13's tree step is still the one of commit 5c7f88e: its clock mux is synthesis's AND2 and AO21, not the AO22 that the flow now puts in; the ECO does not touch the tree's cells.
+Rerouting the trunk at the default width took 14.8 ps off the insertion at SS (337.8 to 323.0 ps in func mode, 351.1 to 336.3 ps in shift mode).
+The final stage and ``make signoff-revision`` for the final revision (``SIGNOFF_ARGS=--record``, 6 threads) then read::
+
+   SIGNOFF PASS vgu_final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   layout figures: PASS
+   own checks passed
+   clock check passed
+
+``make compare-revisions`` on r14's and this final database: ``COMPARE PASS: die, core, 1388 pin shapes, 16 SRAMs identical``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off, extracted, 5% OCV, unless named)
+     - r13 after the ECO
+     - limit
+   * - setup WNS at SS (ps)
+     - +6.1 (into ``request_match/g_first[2].g_second[7].pair_match[2]``)
+     - at least 0
+   * - hold WNS at SS / TT / FF (ps)
+     - +20.7 / +9.2 / +3.1
+     - at least 0
+   * - grant loop at SS, layout figures (ps)
+     - +34.6
+     - at least 0
+   * - clock insertion, func mode, SS / TT / FF (ps), check-clock
+     - 323.0 / 258.3 / 225.9
+     - 350
+   * - clock insertion, shift mode, SS / TT / FF (ps), check-clock
+     - 336.3 / 268.3 / 234.1
+     - 350
+   * - clock skew, SS / TT / FF (ps), check-clock
+     - 66.7 / 56.8 / 53.3
+     - 80
+   * - port register skew at SS, clock slew at TT (ps)
+     - 15.3, 28.5
+     - 45.5, 60
+   * - worst slew at SS (ps)
+     - 317.8 (0 pins over)
+     - 320
+   * - static IR drop, VDD / VSS
+     - 2.66% / 2.59%
+     - 3%
+   * - router markers, DRC
+     - 0, clean
+     - 0, clean
+   * - cells routed, SLVT share, utilization
+     - 58,318, 5.64%, 47.9%
+     - SLVT at most 25%; utilization is recorded, not bounded, at this stage

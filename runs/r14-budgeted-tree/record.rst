@@ -100,3 +100,56 @@ The own checks on that database all pass:
      - 40 to 46%
 
 The latest register in both modes is ``fill/bank_write_data[267]``; shift mode now reads 1.7 ps under func mode at SS, where r13 read 13.3 ps over it.
+
+ECO and sign-off
+----------------
+
+The ECO stage of commit a361b5b (``runs/eco-stage/record.rst``) ended clean after one round: hold met at SS and FF (18 hold buffers), the 13 slew pins fixed by upsizing 4 drivers, setup unchanged at +22.1 ps, 0 router markers, 25 minutes in all.
+The final stage and ``make signoff-revision SIGNOFF_ARGS=--record`` (``signoff run signoff/vgu.toml``, the own checks and the clock check on ``6_final.odb``, 6 threads) then read::
+
+   SIGNOFF PASS vgu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   layout figures: PASS
+   own checks passed
+   clock check passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off, extracted, 5% OCV, unless named)
+     - r14 after the ECO
+     - limit
+   * - setup WNS at SS (ps)
+     - +22.1 (into ``g_lane[6].lane_issue/request_bank[10]``)
+     - at least 0
+   * - hold WNS at SS / TT / FF (ps)
+     - +10.5 / +10.4 / +5.0
+     - at least 0
+   * - grant loop at SS, layout figures (ps)
+     - +129.5
+     - at least 120
+   * - clock insertion, func mode, SS / TT / FF (ps), check-clock
+     - 324.9 / 261.4 / 230.2
+     - 350
+   * - clock insertion, shift mode, SS / TT / FF (ps), check-clock
+     - 323.2 / 259.9 / 228.8
+     - 350
+   * - clock skew, SS / TT / FF (ps), check-clock
+     - 65.2 / 56.5 / 54.3
+     - 80
+   * - port register skew at SS, clock slew at TT (ps)
+     - 16.7, 23.0
+     - 45.5, 60
+   * - worst slew at SS (ps)
+     - 316.0 (0 pins over)
+     - 320
+   * - static IR drop, VDD / VSS
+     - 2.65% / 2.58%
+     - 3%
+   * - router markers, DRC
+     - 0, clean
+     - 0, clean
+   * - cells routed, SLVT share, utilization
+     - 52,144, 4.55%, 45.3%
+     - SLVT at most 25%; utilization is recorded, not bounded, at this stage
+
+The placement picture of the routed database (``make placement-map MAP_DB=build/vgu/results/6_final.odb``) is ``floorplan.png`` in this folder: the trunk runs from the clock mux at the south-west corner to the centre of the logic, where the two half buffers' arms begin.
