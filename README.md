@@ -3,75 +3,76 @@
 The VGU performs vector register gathers for the eight lanes of a long-vector core by corner turn.
 Lanes write a source register group into a buffer of 16 single-port SRAM banks (`fakeram7_128x64`), then send 16-bit indices; per-bank round-robin arbiters, a 16-to-8 read crossbar and per-lane reorder buffers return one 64-bit result per index, in each lane's index order.
 Commands arrive in-band on a 64-bit sequencer channel.
-The block is implemented flat in ASAP7 at 1.1 GHz, about 47,000 cells at synthesis and 55,000 after routing, in a 237.2 x 131.8 um outline (1.8:1) with its lane ports on the north edge.
+The block is implemented flat in ASAP7 at 1.1 GHz, about 47,000 cells at synthesis and 52,000 after routing, in a 237.2 x 131.8 um outline (1.8:1) with its lane ports on the north edge.
 It is delivered as a base revision and a final revision that adds same-word coalescing (lanes that request the same word of one bank in one cycle share the grant) in the same outline, pins, SRAM places and power grid.
 
-![Floorplan of the routed base, run r12: one colour a unit (blue lane issue windows, green reorder buffers, red arbiters, brown read crossbar, orange fill, purple write queues), the SRAM array in grey along the south edge in two rows 4.32 um apart, and the clock trunk in black from the clock mux at the south-west corner](runs/r12-row-gap-grid/floorplan.png)
+![Floorplan of the routed base, run r14: one colour a unit (blue lane issue windows, green reorder buffers, red arbiters, brown read crossbar, orange fill, purple write queues), the SRAM array in grey along the south edge in two rows 4.32 um apart, and the clock trunk in black from the clock mux at the south-west corner to the centre of the logic and along the two half buffers' arms](runs/r14-budgeted-tree/floorplan.png)
 
 ## Status
 
-Neither revision is signed off.
+Both revisions are signed off: `signoff run` reads SIGNOFF PASS for `signoff/vgu.toml` on the base's run r14 and for `signoff/vgu_final.toml` on the final revision's run r13 after the ECO stage, and every own check (scan shift, four-state, layout figures with the grant loop, SLVT share and utilization, check-clock at every corner and mode) passes on both.
+`signoff/pending` is empty.
 The base's RTL and outline are frozen (die 237.168 x 131.760 um, core 232.848 x 127.440 um; the VGU plan, Outline).
 
-Base, run r12 (flow of commit b5044b3, `make`, `NUM_CORES=8`; recorded in `runs/r12-row-gap-grid/record.rst`). The whole `signoff run signoff/vgu.toml` on its layout reads:
+Base, run r14 (r12's placed database; tree step on the flow of commit 618810e, routing on 104ae50, the ECO stage of a361b5b; `make`, `NUM_CORES=8`; recorded in `runs/r14-budgeted-tree/record.rst`):
 
-    SIGNOFF OPEN vgu (not signed off): 25 passed; open: slack, clocks, electrical
+    SIGNOFF PASS vgu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Final revision, run r13 (the base's flow with `eco/*.patch`, clock tree of commit 5c7f88e, `make final-...`; `runs/r13-final-coalescing/record.rst`). `signoff run signoff/vgu_final.toml` reads:
+Final revision, run r13 after the ECO stage (the base's flow with `eco/*.patch`, r12's floorplan database, tree step of commit 5c7f88e, the ECO stage of a361b5b; `runs/r13-final-coalescing/record.rst`):
 
-    SIGNOFF OPEN vgu_final (not signed off): 25 passed; open: routing, drc, slack, electrical
+    SIGNOFF PASS vgu_final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-`make ci` passed on a fresh clone of a73d5a4 (6 passed, 0 failed, 4 threads).
-`make views` and `make final-views` built both revisions' hand-off views from r12 and r13, and `make compare-revisions` passes on their final databases (its bad case fails with 4 differences).
+`make compare-revisions` passes on the two final databases (die, core, 1388 pin shapes and 16 SRAMs identical), and its bad case fails with 4 differences.
+`make ci` passed on a fresh clone of 690a622 (6 passed, 0 failed, 4 threads, empty HOME).
+`make views` and `make final-views` built both revisions' hand-off views from r14 and r13 after the ECO.
 The block is one flat level, so flat timing across a hierarchy does not apply.
+
+What was not done: the sign-off runs above are of runs built stage by stage, not of one `make signoff` from a clean checkout.
+r13's tree step predates two changes to the flow's tree step (the AO22 clock mux and the trunk rule at the default width, which the ECO applied to r13's trunk instead), so a clean rebuild makes a final revision that differs from r13 in its clock mux and tree, and that rebuild has not been run or signed off.
 
 ### Release 1.0
 
-Release 1.0 is the commit that carries this paragraph; its figures are those of r12 and r13 above.
-Neither revision is signed off.
-`signoff run signoff/vgu.toml --release` on r12 reads `SIGNOFF FAIL vgu (not signed off): 26 passed; failed: slack, clocks, electrical`: hold misses by 1.8 ps at FF on five scan inputs, seven pins exceed the slew limit, and one port register and four clock pins miss the clock limits.
-`signoff run signoff/vgu_final.toml --release` on r13 reads `SIGNOFF FAIL vgu_final (not signed off): 26 passed; failed: routing, drc, slack, electrical`: setup and hold miss, 97 pins exceed the slew limit, and the clock rule's doubled width leaves router and DRC markers.
-The causes and the next steps are in the open items below and in the run records.
+Release 1.0 is the commit that carries this paragraph; its figures are those of r14 and r13 after the ECO above.
+`signoff run signoff/vgu.toml --release` on r14 reads `SIGNOFF PASS vgu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
+`signoff run signoff/vgu_final.toml --release` on r13 after the ECO reads `SIGNOFF PASS vgu_final: 30 passed; not applicable: antenna, rebuilt, levels, faults`.
+Both revisions are signed off; the one thing that the release did not do is the clean-checkout `make signoff` that the Status section names.
 
-| target | limit | base, r12 | final revision, r13 |
+| target | limit | base, r14 | final revision, r13 after the ECO |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 909 ps, slack >= 0 | +5.4 ps | -30.1 ps, 13 endpoints, led by the fill's write data path (miss) |
-| hold at SS, TT and FF | slack >= 0 | +5.0 / +2.5 / -1.8 ps, 5 endpoints at FF (miss) | -19.7 / -20.4 / -22.8 ps, 17 endpoints at FF, led by `scan_in[0]` (miss) |
-| grant loop setup slack at SS | base >= 120 ps, final >= 0 | +118.9 ps (miss by 1.1) | -12.2 ps (miss) |
+| core clock, setup at SS with 5% OCV | 909 ps, slack >= 0 | +22.1 ps | +6.1 ps |
+| hold at SS, TT and FF | slack >= 0 | +10.5 / +10.4 / +5.0 ps | +20.7 / +9.2 / +3.1 ps |
+| grant loop setup slack at SS | base >= 120 ps, final >= 0 | +129.5 ps | +34.6 ps |
 | 256-element conflict-free gather, first write to last result | <= 80 cycles | 72 cycles | 72 cycles |
 | peak rate, 64-cycle average in overlapped gathers | >= 16 elements a cycle | 16.000 | 16.000 |
 | index-to-result latency without collisions | <= 6 cycles | 5 cycles | 5 cycles |
-| clock insertion delay, SS / TT / FF, func mode | <= 350 ps | 390.2 / 319.3 / 284.6 ps (miss at SS) | 337.8 / 273.3 / 241.0 ps |
-| clock insertion delay in shift mode, SS | <= 350 ps | 403.5 ps (miss) | 351.1 ps (miss by 1.1 ps) |
-| clock skew, SS / TT / FF | <= 80 ps | 102.3 / 94.1 / 92.8 ps (miss) | 79.0 / 69.3 / 65.9 ps |
-| slew at SS | <= 320 ps | 7 pins over, worst 333.3 ps (miss) | 97 pins over, worst 359.2 ps (miss) |
-| static IR drop per rail, 3 mW per SRAM | <= 3% | 2.87% | 2.66% |
-| router violations / DRC | 0 / clean | 0 / clean | 21 / 28 markers on the clock tree's double-width wires (miss) |
-| SLVT share of cells | <= 25% | 3.2% | 5.5% |
-| utilization (cells, taps and SRAMs over the core) | about 43% base, 46% final | 45.8% routed (43.2% from synthesis with scan) | 47.8% routed (45.1% from synthesis with scan) |
-| cells | planned 50,000 | 47,114 at synthesis, 54,675 routed | 51,516 at synthesis, 58,213 routed |
+| clock insertion delay, SS / TT / FF, func mode | <= 350 ps | 324.9 / 261.4 / 230.2 ps | 323.0 / 258.3 / 225.9 ps |
+| clock insertion delay, SS / TT / FF, shift mode | <= 350 ps | 323.2 / 259.9 / 228.8 ps | 336.3 / 268.3 / 234.1 ps |
+| clock skew, SS / TT / FF | <= 80 ps | 65.2 / 56.5 / 54.3 ps | 66.7 / 56.8 / 53.3 ps |
+| slew at SS | <= 320 ps | 0 pins over, worst 316.0 ps | 0 pins over, worst 317.8 ps |
+| static IR drop per rail, 3 mW per SRAM | <= 3% | 2.65% | 2.66% |
+| router violations / DRC | 0 / clean | 0 / clean | 0 / clean |
+| SLVT share of cells | <= 25% | 4.55% | 5.64% |
+| utilization (cells, taps and SRAMs over the core) | about 43% base, 46% final | 45.3% routed (43.2% from synthesis with scan) | 47.9% routed (45.1% from synthesis with scan) |
+| cells | planned 50,000 | 47,114 at synthesis, 52,144 routed | 51,500 at synthesis, 58,318 routed |
 | 256-element gather with every lane on one word each cycle | recorded | 166 cycles (base RTL) | 72 cycles (bench `coalesce`, FIGURE lines) |
 
 Timing, slew, IR and DRC are sign-off's figures; the clock figures come from `make check-clock` (every flop and SRAM clock pin, extracted SPEF), the loop, SLVT share and utilization from the layout figures, and the rates from the benches.
-The grant loop and the clock insertion of every run are followed in `runs/grant_loop.rst`, and every run in `runs/README.rst`.
+The grant loop and the clock insertion of every run are followed in `runs/grant_loop.rst`, every run in `runs/README.rst`, and the ECO stage's attempts in `runs/eco-stage/record.rst`.
 
-Open, with the pending rows of `signoff/pending`:
+Known weaknesses and open points (none of them is a sign-off or own-check miss):
 
-- Base hold at FF: five scan inputs miss by up to 1.8 ps (`vgu:slack`). The scripted ECO stage (`make eco`, `flow/eco.tcl`) is meant for them, but it has not completed a run: on r10 its router covered the whole die at about 20 minutes an iteration and it was stopped in the second. r12 and r13 were finished with `SKIP_ECO=1`.
-- Base slew: seven pins at 333 ps against 320 ps at SS (`vgu:electrical`), for the same ECO.
-- Base clocks: one port register 45.6 ps from the mean arrival (limit 45.5 ps) and four clock pins at 64.4 ps of slew at TT (limit 60 ps) (`vgu:clocks`); insertion 390.2 ps and skew 102.3 ps at SS (own check `check-clock`). r12 has r11's clock tree. The tree built to the plan's budget (commit 5c7f88e) is in the final revision's r13 and not yet in a base run.
-- Base grant loop: +118.9 ps against the 120 ps target (own check `layout-figures`).
-- Final revision slack: setup -30.1 ps at SS on 13 endpoints (the fill's write data path and the grant loop, which reads -12.2 ps), and hold -22.8 ps at FF on 17 endpoints led by a scan input port (`vgu_final:slack`, own check `final-layout-figures`). The base's loop had +118.9 ps; the coalescing AND-OR and r13's new tree took 131 ps of it against the plan's 84.
-- Final revision slew: 97 pins over 320 ps at SS, most in the fill (`vgu_final:electrical`).
-- Final revision routing and DRC: 21 router markers (Rect Only) and 28 sign-off DRC markers (M4.W.3 and M5.W.3, a width that is an even multiple of the minimum), all on the clock tree's double-width nets (`vgu_final:routing`, `vgu_final:drc`). The rule now keeps the default width with double spacing; no run has checked it yet.
-- Final revision clock: 351.1 ps of insertion in shift mode at SS, 1.1 ps over the limit (own check `final-check-clock`); func mode and the skew pass at every corner, and sign-off's clock checks pass.
-- The final revision's scan shift check first failed for want of models of the ICGx3 to ICGx5 clock gates that the tree's balance chose; the check now maps every clock gate to the one model, and on r13 it then passed (16 chains, 7,946 flops).
+- A clean `make signoff` rebuild of both revisions, and with it a final revision built with the current tree step, has not been run (above).
+- The grant loop bound that the repairs run under (`flow/grant_loop.tcl`) counts the 27 ps setup uncertainty twice, so it is 27 ps stricter than its comment states.
+- The balanced tree costs about three times the functional hold buffers of r11's tree (r14: 3,192 after the tree, r12: 1,032), because branches of different clock gates still differ by up to 30 ps.
+- Two messages of the tree step share the number FLW-0959; the clash is left until the tree step changes again, since any edit there reruns the tree.
+- The ECO stage's repair gives the nets that it changes no wire in its timing until the next round's extraction; both runs needed one round.
 - Sustained rate: over long windows of back-to-back four-register gathers the unit averages 15.875 elements a cycle, not 16, because each change of gather loses about three cycles (a full-rate fill blocks reads of its own half, and a half is refilled only after the last grant of its gather). The peak figure of 16 holds over 64-cycle windows between changes.
-- Mutant 101 (the rejection tag reloaded while `seq_done_valid` is low) survives. It changes `seq_done_data` only while `seq_done_valid` is low, which the interface leaves undefined, and every report still carries the right tag and status (the argument is in the design review). Mutants 21 and 23, which change the order of service, are now killed by the order-of-service tests.
+- Mutant 101 (the rejection tag reloaded while `seq_done_valid` is low) survives. It changes `seq_done_data` only while `seq_done_valid` is low, which the interface leaves undefined, and every report still carries the right tag and status (the argument is in the design review). Mutants 21 and 23, which change the order of service, are killed by the order-of-service tests.
 - The final revision adds 9.0% of cell area at synthesis (+572 um2), over the 8% that the outline allowed for; its utilization on the outline's basis is 45.1%, within the 46% target.
 - The sequencer channel takes at most one packet every two cycles, as the interface states, so that packets are decoded from their port register.
 - The flow SDC has a false path from `scan_mode`, which only selects the clock mux and changes only with both clocks stopped; the sign-off mode SDCs hold it by case analysis instead.
 - The final revision's coalescing tests were shown to fail on the base RTL before the final bench was merged with the base's order-of-service check; the merged bench was run on the final RTL only.
+- The scan shift check maps every clock gate drive (ICGx1 to ICGx5) to one simulation model.
 
 ## Using it
 
