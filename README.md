@@ -23,7 +23,7 @@ Final revision, run r13 after the ECO stage (the base's flow with `eco/*.patch`,
     SIGNOFF PASS vgu_final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 `make compare-revisions` passes on the two final databases (die, core, 1388 pin shapes and 16 SRAMs identical), and its bad case fails with 4 differences.
-`make ci` passed on a fresh clone of 690a622 (6 passed, 0 failed, 4 threads, empty HOME).
+`make ci` passed on fresh clones of 690a622 and 2ad9332 (6 passed, 0 failed, 4 threads, empty HOME).
 `make views` and `make final-views` built both revisions' hand-off views from r14 and r13 after the ECO.
 The block is one flat level, so flat timing across a hierarchy does not apply.
 
