@@ -33,6 +33,14 @@ ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # A project script in the flow's environment: $(call run,SCRIPT,LOG)
 run = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
 
+# THREADS LOCK
+# make signoff builds the two revisions side by side. A stage that runs on NUM_CORES threads (global
+# placement, detailed routing, the ECO rounds, which route, and the sign-off run) holds this lock, so
+# that only one such stage runs at a time: two detailed routes (up to 27 GB each) would not fit in
+# memory, and two stages of 8 threads would oversubscribe the cores. A lone build never waits on it.
+THREADS_LOCK := $(CURDIR)/build/threads.lock
+locked = mkdir -p $(dir $(THREADS_LOCK)) && flock $(THREADS_LOCK) env
+
 .PHONY: ci move-macro all synth floorplan global-place place ci-place check-floorplan report-place placement-map run-tcl outline clean FORCE
 .PHONY: cts grt route eco final gds check-clock check-clock-bad report-route clock-map routed-map signoff
 .PHONY: final-source compare-revisions compare-revisions-bad signoff-revision
@@ -96,7 +104,7 @@ endif
 	cp $(STAMPS)/floorplan.key $@
 
 $(STAMPS)/global_place.done: $(STAMPS)/floorplan.done $(STAMPS)/global_place.key
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(locked) $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	cp $(STAMPS)/global_place.key $@
 
 $(STAMPS)/place.done: $(STAMPS)/global_place.done $(STAMPS)/place.key
@@ -112,7 +120,7 @@ $(STAMPS)/grt.done: $(STAMPS)/cts.done $(STAMPS)/grt.key
 	cp $(STAMPS)/grt.key $@
 
 $(STAMPS)/route.done: $(STAMPS)/grt.done $(STAMPS)/route.key
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(locked) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(STAMPS)/route.key $@
 
 # ECO on the routed database, in rounds of repair, incremental routing and extraction, until a round
@@ -133,7 +141,7 @@ else
 	rm -f $(BUILD_DIR)/reports/5_4_eco_round*.rpt
 	test -n "$(VGU_ECO_ROUNDS)" || { echo "no VGU_ECO_ROUNDS in flow/config.mk"; exit 1; }
 	for round in $$(seq 1 $(VGU_ECO_ROUNDS)); do \
-	  $(call run,flow/eco.tcl,5_4_eco_round$$round) VGU_ECO_ROUND=$$round; \
+	  $(locked) $(call run,flow/eco.tcl,5_4_eco_round$$round) VGU_ECO_ROUND=$$round; \
 	  if grep -q '^ECO STATE clean before' $(BUILD_DIR)/reports/5_4_eco_round$$round.rpt; then break; fi; \
 	  for ext in odb sdc spef; do mv $(RESULTS)/5_4_eco.$$ext $(RESULTS)/5_4_eco_in.$$ext; done; \
 	  if grep -q '^ECO STATE clean after' $(BUILD_DIR)/reports/5_4_eco_round$$round.rpt; then break; fi; \
@@ -239,16 +247,22 @@ SIGNOFF_OUT    ?= build/signoff/full
 
 signoff-revision: $(STAMPS)/final.done
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(locked) signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks OWN_DB=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-clock CLOCK_DB=$(RESULTS)/6_final.odb || status=1; \
 	exit $$status
 
-# Both revisions, and the comparison of their floorplans
+# Both revisions, and the comparison of their floorplans. The final revision starts from the base's
+# floorplan database, so the base is built to its floorplan first; then the two revisions build and
+# sign off side by side (the threads lock above keeps one multi-threaded stage at a time), each
+# with its output lines prefixed by its name.
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-revision || status=1; \
-	$(MAKE) --no-print-directory final-signoff-revision || status=1; \
+	$(MAKE) --no-print-directory floorplan final-source; \
+	{ $(MAKE) --no-print-directory signoff-revision 2>&1 | sed -u 's/^/[base] /'; } & base=$$!; \
+	{ $(FINAL_MAKE) signoff-revision 2>&1 | sed -u 's/^/[final] /'; } & final=$$!; \
+	wait $$base || { status=1; echo "base revision: make signoff-revision failed"; }; \
+	wait $$final || { status=1; echo "final revision: make signoff-revision failed"; }; \
 	$(MAKE) --no-print-directory compare-revisions || status=1; \
 	$(MAKE) --no-print-directory compare-revisions-bad || status=1; \
 	exit $$status
