@@ -90,26 +90,27 @@ The figures below are the latest arrival and the spread over every flop and SRAM
      - mode
      - insertion SS / TT / FF (ps)
      - skew SS / TT / FF (ps)
-   * - base, r14
+   * - base, r15 (as r14)
      - func
      - 324.9 / 261.4 / 230.2
      - 65.2 / 56.5 / 54.3
-   * - base, r14
+   * - base, r15 (as r14)
      - shift
      - 323.2 / 259.9 / 228.8
      - 65.2 / 56.5 / 54.3
-   * - final, r13 after the ECO
+   * - final, r15
      - func
-     - 323.0 / 258.3 / 225.9
-     - 66.7 / 56.8 / 53.3
-   * - final, r13 after the ECO
+     - 327.2 / 261.8 / 228.5
+     - 66.7 / 56.6 / 52.4
+   * - final, r15
      - shift
-     - 336.3 / 268.3 / 234.1
-     - 66.7 / 56.8 / 53.3
+     - 325.5 / 260.3 / 227.1
+     - 66.7 / 56.6 / 52.4
 
-Both runs meet both limits; the latest sink is a register (``fill/bank_write_data[267]`` in the base, ``g_lane[3].reorder/g_slot[2].data[40]`` in the final revision), and the SRAMs are clocked ahead of the registers that feed them.
-In the final revision's r13 the clock mux is still synthesis's AND2 and AO21, so shift mode runs 13 ps behind func mode; the base's r14 has the AO22 mux, through which both clocks pass one stage.
-The Liberty model of each corner carries the block's insertion on ``clk`` as ``min_clock_tree_path`` and ``max_clock_tree_path`` (234.5 and 306.4 ps at SS, 185.6 and 247.1 ps at TT, 159.7 and 218.0 ps at FF in r14's models), and the chip's tree should balance the ``clk`` pin against its own sinks with those figures.
+Both revisions meet both limits; the latest sink is a register (``fill/bank_write_data[267]`` in the base, ``g_lane[3].reorder/g_slot[1].data[27]`` in the final revision), and the SRAMs are clocked ahead of the registers that feed them.
+Both revisions have the AO22 clock mux, through which both clocks pass one stage, so shift mode runs about 2 ps ahead of func mode.
+(The final revision's earlier layout, r13, still had synthesis's AND2 and AO21 there and ran 13 ps behind in shift mode.)
+The Liberty model of each corner carries the block's insertion on ``clk`` as ``min_clock_tree_path`` and ``max_clock_tree_path``, and the chip's tree should balance the ``clk`` pin against its own sinks with those figures: 234.5 and 306.4 ps at SS, 185.6 and 247.1 ps at TT, 159.7 and 218.0 ps at FF in the base's models (r15, as r14), and 235.5 and 308.6 ps, 186.2 and 247.5 ps, 160.0 and 216.4 ps in the final revision's (r15).
 
 Port timing
 -----------
@@ -142,7 +143,7 @@ Clock uncertainty is 27 ps for setup and 8 ps for hold, with 5% on-chip variatio
 Every input except ``lane_result_ready`` goes straight into a register, and every output comes from one.
 ``lane_result_ready`` also enables the lane's result register, so it has about 470 ps inside the block.
 
-``make views`` resolved the mean arrival at each corner to these figures (r14 for the base, r13 after the ECO for the final revision).
+``make views`` and ``make final-views`` resolved the mean arrival at each corner to these figures on r15 (the base's figures are r14's to the femtosecond: its standalone SDCs are r14's but for the comment lines).
 A port delay with ``-max`` counts from the late arrival and one with ``-min`` from the early arrival.
 
 .. list-table::
@@ -161,13 +162,13 @@ A port delay with ``-max`` counts from the late arrival and one with ``-min`` fr
      - 234.1 / 197.9
      - 203.2 / 174.4
    * - final, func (``clk``)
-     - 291.2 / 247.7
-     - 232.7 / 198.3
-     - 202.5 / 173.4
+     - 296.8 / 250.6
+     - 237.3 / 201.0
+     - 206.9 / 175.5
    * - final, shift (``scan_clk``)
-     - 302.7 / 255.5
-     - 241.4 / 204.8
-     - 209.5 / 179.1
+     - 291.7 / 247.9
+     - 233.9 / 198.9
+     - 203.7 / 174.2
 
 Reset
 -----
@@ -181,14 +182,14 @@ In shift mode ``rst_n`` is held high, and the block must be reset after shift be
 Scan
 ----
 
-Full mux-D scan runs in 16 chains from ``scan_in[c]`` to ``scan_out[c]``, balanced within one flop (7,826 scan flops in the base's r14, chains of 489 and 490; 7,946 in the final revision's r13).
+Full mux-D scan runs in 16 chains from ``scan_in[c]`` to ``scan_out[c]``, balanced within one flop (7,826 scan flops in the base, chains of 489 and 490; 7,946 in the final revision, chains of 496 and 497).
 Shift mode holds ``scan_mode``, ``scan_en`` and ``rst_n`` high and clocks every flop from ``scan_clk``.
 The SRAMs are not scanned.
 
 The flow stitches the chains by placement after global placement and stitches them again once the clock tree is built, so that the flops of one clock net follow each other in a chain (``flow/scan_stitch.tcl``).
 Every scan port then meets a ``BUFx4f_ASAP7_75t_R`` of its own beside its pin.
 The flow builds both revisions this way.
-r10 predated that step; r12, r13 and r14 were built with it.
+r10 predated that step; r12 to r15 were built with it.
 
 The kit's scan flop has only an inverted output, so a chain inverts at every flop whose output it takes.
 The chain order and the inversions come with the netlist, and ``make own-checks`` shifts a pattern through every chain of the routed netlist.
@@ -218,14 +219,14 @@ Each rail has a bump every 43.2 um across and 43.9 um up, each on one of the rai
 A bump's 16 um pad reaches its strap at three points 6 um apart, at its row centre and 6 um above and below it.
 The analysis puts 3 mW into each SRAM, and the static drop is limited to 3% on each rail.
 r10 read 10.9% on VDD and 8.5% on VSS (sign-off ``ir``), most of it along M9 to the M8 straps over the south SRAM row.
-The grid was changed from r12 on (M8 at 5.4 um, denser straps over the SRAMs; the VGU plan, Power, gives the trace), and sign-off's ``ir`` reads 2.65% on VDD and 2.58% on VSS in r14, and 2.66% and 2.59% in the final revision's r13 after the ECO.
+The grid was changed from r12 on (M8 at 5.4 um, denser straps over the SRAMs; the VGU plan, Power, gives the trace), and sign-off's ``ir`` reads 2.65% on VDD and 2.58% on VSS in the base (r15, as r14), and 2.66% and 2.59% in the final revision (r15).
 The chip's own drop adds to the block's, so the chip's budget must leave room for both.
 
 Views
 -----
 
 ``make views`` writes the hand-off views of a routed revision, the base into ``build/views/base`` and, as ``make final-views``, the final revision into ``build/views/final``.
-It reads ``6_final.odb``, ``6_final.spef`` and ``6_final.gds`` from the revision's results, and for r10 it took 13 minutes on 4 threads (r14 and r13 after the ECO: about 15 minutes each, run side by side).
+It reads ``6_final.odb``, ``6_final.spef`` and ``6_final.gds`` from the revision's results, and for r10 it took 13 minutes on 4 threads (r15: about 15 minutes each revision on 4 threads, beside other runs).
 
 .. list-table::
    :header-rows: 1
@@ -267,9 +268,9 @@ The figures hold only for the layout that they were resolved on, so the SDCs are
 
 ``make views`` checks each standalone SDC in a fresh session that reads only the Liberty files, ``vgu.v``, ``vgu.spef`` and that SDC (``flow/views_sdc_check.tcl``).
 The setup and hold slack at every port must agree within 1 ps with the slack that the mode SDC gave in the generator's session, and the worst input and output paths are reported in full.
-On r14 and on r13 after the ECO the largest difference at any port, mode and corner was 0.001 ps, as on r10.
+On both revisions of r15 the largest difference at any port, mode and corner was 0.001 ps, as on r10 and r14.
 ``make views-bad`` runs the same check on a copy of ``vgu_func_slow.sdc`` whose arrival is 2 ps late, and it must fail.
-It does, with 2,540 of 2,640 port slacks off by 2 ps.
+It does, with 2,540 of 2,640 port slacks off by 2 ps (r15, both revisions).
 
 What the chip must match
 ------------------------
@@ -280,6 +281,7 @@ What the chip must match
 * ``scan_in`` and ``scan_out`` wired to the chip's scan chains, and ``scan_clk`` run in shift mode only.
 * No chip routes or shapes on M1 to M9 inside the outline, and pins reached from outside it on M5 (north and south) and M4 (west).
 * The SDC and Liberty of the corner being timed, from the same revision and run as the netlist and SPEF.
+* Hold inside the block is closed in the block alone, with +5.0 ps (base) and +4.2 ps (final revision) of slack at FF in r15's sign-off. The Liberty models carry only the port arcs, so the chip should also time the block flat (``vgu.v`` with ``vgu.spef``) at FF once, with its own clock at ``clk``; that has not been run here.
 
 Rules for the lanes
 -------------------

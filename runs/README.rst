@@ -206,6 +206,30 @@ r09 stopped in detailed routing, so its WNS, TNS and hold are the flow's at glob
      - 8,313
      - 47.9 %
      - 5.6 %
+   * - r15 base
+     - one ``make signoff`` from a clean checkout of commit 25ee9d0
+     - GDS
+     - +22.1
+     - 0
+     - +5.0
+     - +129.5
+     - 0
+     - 0
+     - 7,561
+     - 45.3 %
+     - 4.6 %
+   * - r15 final
+     - the same command's final revision: r13's placement, the current tree step, three ECO rounds
+     - GDS
+     - +5.0
+     - 0
+     - +4.2
+     - +27.1
+     - 0
+     - 0
+     - 8,306
+     - 47.8 %
+     - 5.7 %
 
 r02 ran on the first RTL drop, r01 and r03 on the revised lane issue window, r04 and r05 also on the revised command decoder and pass sequencer, r06 also on the revised write queue and pass sequencer, r07 also on the issue pointer that the grant selects, and r08 on the RTL of the trial netlist with a reorder depth of 6.
 r09 started from r08's placed database.
@@ -215,3 +239,4 @@ r11 started from r10's placed database and is read the same way; r10 stays the r
 r12 was built by ``make`` on the frozen base with the row gap and the new grid, and is read as r10; it is the base's reference run from now on.
 r13 is the final revision, built from r12's floorplan database with the budgeted clock tree, and read as r10; its DRC count is the router's 21 Rect Only markers on the double-width clock nets.
 r14 started from r12's placed database, and r13 + ECO is r13's routed database after the ECO stage of commit a361b5b; both are read as r10, and both are signed off (SIGNOFF PASS).
+r15 is one ``make signoff`` from a clean checkout (``runs/r15-clean-signoff/record.rst``): its base repeats r14's figures (its placed database has r14's SHA-1), and its final revision replaces r13 + ECO as the signed-off final revision; both are read as r10 and signed off (SIGNOFF PASS).

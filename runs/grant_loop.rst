@@ -85,6 +85,16 @@ The loop is short of the target because its request registers are clocked about 
      - 34.6
      - 323.0 / 258.3 / 225.9
      - r13, ECO of commit a361b5b
+   * - base
+     - routed, extracted, after the ECO
+     - 129.5
+     - 324.9 / 261.4 / 230.2
+     - r15, ``make signoff`` from a clean checkout of commit 25ee9d0
+   * - final
+     - routed, extracted, after the ECO
+     - 27.1
+     - 327.2 / 261.8 / 228.5
+     - r15, ``make signoff`` from a clean checkout of commit 25ee9d0
 
 Wire model
 ----------

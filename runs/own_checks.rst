@@ -246,3 +246,24 @@ On the signed-off runs, the base's r14 and the final revision's r13 after the EC
    * - check-clock
      - pass: func 324.9 / 261.4 / 230.2 ps, shift 323.2 / 259.9 / 228.8 ps, skew 65.2 / 56.5 / 54.3 ps
      - pass: func 323.0 / 258.3 / 225.9 ps, shift 336.3 / 268.3 / 234.1 ps, skew 66.7 / 56.8 / 53.3 ps
+
+In r15, one ``make signoff`` from a clean checkout of commit 25ee9d0 (``runs/r15-clean-signoff/record.rst``), every own check passed again on both revisions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r15, base (r14's figures repeated)
+     - r15, final revision
+   * - scan shift
+     - pass, 7,826 flops, 618 shift cycles
+     - pass, 7,946 flops, 625 shift cycles
+   * - four-state
+     - pass
+     - pass
+   * - layout figures
+     - pass: grant loop +129.5 ps against 120 (utilization 45.3%, SLVT 4.55%)
+     - pass: grant loop +27.1 ps against setup met (utilization 47.8%, SLVT 5.69%)
+   * - check-clock
+     - pass: func 324.9 / 261.4 / 230.2 ps, shift 323.2 / 259.9 / 228.8 ps, skew 65.2 / 56.5 / 54.3 ps
+     - pass: func 327.2 / 261.8 / 228.5 ps, shift 325.5 / 260.3 / 227.1 ps, skew 66.7 / 56.6 / 52.4 ps

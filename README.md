@@ -10,50 +10,46 @@ It is delivered as a base revision and a final revision that adds same-word coal
 
 ## Status
 
-Both revisions are signed off: `signoff run` reads SIGNOFF PASS for `signoff/vgu.toml` on the base's run r14 and for `signoff/vgu_final.toml` on the final revision's run r13 after the ECO stage, and every own check (scan shift, four-state, layout figures with the grant loop, SLVT share and utilization, check-clock at every corner and mode) passes on both.
+Both revisions are signed off from one command on a clean checkout: `NUM_CORES=8 make signoff SIGNOFF_ARGS=--record` on a fresh clone of commit 25ee9d0 with an empty build folder (run r15, 3 h 34 min, exit status 0; `runs/r15-clean-signoff/record.rst`) built the base and the final revision through the ECO stage and GDS and read:
+
+    [base] SIGNOFF PASS vgu: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    [final] SIGNOFF PASS vgu_final: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    COMPARE PASS: die, core, 1388 pin shapes, 16 SRAMs identical
+
+with every own check (scan shift, four-state, layout figures with the grant loop, SLVT share and utilization) and check-clock at every corner and mode passing on both, and the comparison's bad case failing with 4 differences.
+`lock` is not applicable in a clone with no copy of the specification's locked limits beside it; in this checkout, whose `signoff/vgu.limits.toml` is the same file, `signoff run signoff/vgu.toml --only lock` and the same for `vgu_final` pass.
 `signoff/pending` is empty.
 The base's RTL and outline are frozen (die 237.168 x 131.760 um, core 232.848 x 127.440 um; the VGU plan, Outline).
 
-Base, run r14 (r12's placed database; tree step on the flow of commit 618810e, routing on 104ae50, the ECO stage of a361b5b; `make`, `NUM_CORES=8`; recorded in `runs/r14-budgeted-tree/record.rst`):
-
-    SIGNOFF PASS vgu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-
-Final revision, run r13 after the ECO stage (the base's flow with `eco/*.patch`, r12's floorplan database, tree step of commit 5c7f88e, the ECO stage of a361b5b; `runs/r13-final-coalescing/record.rst`):
-
-    SIGNOFF PASS vgu_final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-
-`make compare-revisions` passes on the two final databases (die, core, 1388 pin shapes and 16 SRAMs identical), and its bad case fails with 4 differences.
-`make ci` passed on fresh clones of 690a622 and 2ad9332 (6 passed, 0 failed, 4 threads, empty HOME).
-`make views` and `make final-views` built both revisions' hand-off views from r14 and r13 after the ECO.
-The block is one flat level, so flat timing across a hierarchy does not apply.
-
-What was not done: the sign-off runs above are of runs built stage by stage, not of one `make signoff` from a clean checkout.
-r13's tree step predates two changes to the flow's tree step (the AO22 clock mux and the trunk rule at the default width, which the ECO applied to r13's trunk instead), so a clean rebuild makes a final revision that differs from r13 in its clock mux and tree, and that rebuild has not been run or signed off.
+r15's base repeats r14 figure for figure: its placed database has r14's SHA-1, and its routed wire length, sign-off figures, own-check and clock figures are r14's (the databases from the tree step on differ from r14's in their bytes; which bytes was not looked into).
+r15's final revision has r13's placement and the current tree step (AO22 clock mux, trunk at the default width), and it replaces r13 after the ECO, which was built stage by stage, as the signed-off final revision.
+`make views` and `make final-views`, run in the same clone after the command, built both revisions' hand-off views from r15; every standalone SDC matches its mode SDC at every port (largest difference 0.001 ps), and `views-bad` and `final-views-bad` fail as they must (2,540 port slacks off by 2 ps).
 
 ### Release 1.0
 
-Release 1.0 is the commit that carries this paragraph; its figures are those of r14 and r13 after the ECO above.
-`signoff run signoff/vgu.toml --release` on r14 reads `SIGNOFF PASS vgu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
-`signoff run signoff/vgu_final.toml --release` on r13 after the ECO reads `SIGNOFF PASS vgu_final: 30 passed; not applicable: antenna, rebuilt, levels, faults`.
-Both revisions are signed off; the one thing that the release did not do is the clean-checkout `make signoff` that the Status section names.
+Release 1.0 is the commit that carries this paragraph; its figures are those of r15 below.
+The release runs, in the same clone on r15's databases (4 threads each):
+`signoff run signoff/vgu.toml --release` reads `SIGNOFF PASS vgu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`, and
+`signoff run signoff/vgu_final.toml --release` reads `SIGNOFF PASS vgu_final: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults`.
+Both revisions are signed off, and `lock` passes for both in this checkout (above).
 
-| target | limit | base, r14 | final revision, r13 after the ECO |
+| target | limit | base, r15 (= r14) | final revision, r15 |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 909 ps, slack >= 0 | +22.1 ps | +6.1 ps |
-| hold at SS, TT and FF | slack >= 0 | +10.5 / +10.4 / +5.0 ps | +20.7 / +9.2 / +3.1 ps |
-| grant loop setup slack at SS | base >= 120 ps, final >= 0 | +129.5 ps | +34.6 ps |
+| core clock, setup at SS with 5% OCV | 909 ps, slack >= 0 | +22.1 ps | +5.0 ps |
+| hold at SS, TT and FF | slack >= 0 | +10.5 / +10.4 / +5.0 ps | +21.5 / +11.3 / +4.2 ps |
+| grant loop setup slack at SS | base >= 120 ps, final >= 0 | +129.5 ps | +27.1 ps |
 | 256-element conflict-free gather, first write to last result | <= 80 cycles | 72 cycles | 72 cycles |
 | peak rate, 64-cycle average in overlapped gathers | >= 16 elements a cycle | 16.000 | 16.000 |
 | index-to-result latency without collisions | <= 6 cycles | 5 cycles | 5 cycles |
-| clock insertion delay, SS / TT / FF, func mode | <= 350 ps | 324.9 / 261.4 / 230.2 ps | 323.0 / 258.3 / 225.9 ps |
-| clock insertion delay, SS / TT / FF, shift mode | <= 350 ps | 323.2 / 259.9 / 228.8 ps | 336.3 / 268.3 / 234.1 ps |
-| clock skew, SS / TT / FF | <= 80 ps | 65.2 / 56.5 / 54.3 ps | 66.7 / 56.8 / 53.3 ps |
-| slew at SS | <= 320 ps | 0 pins over, worst 316.0 ps | 0 pins over, worst 317.8 ps |
+| clock insertion delay, SS / TT / FF, func mode | <= 350 ps | 324.9 / 261.4 / 230.2 ps | 327.2 / 261.8 / 228.5 ps |
+| clock insertion delay, SS / TT / FF, shift mode | <= 350 ps | 323.2 / 259.9 / 228.8 ps | 325.5 / 260.3 / 227.1 ps |
+| clock skew, SS / TT / FF | <= 80 ps | 65.2 / 56.5 / 54.3 ps | 66.7 / 56.6 / 52.4 ps |
+| slew at SS | <= 320 ps | 0 pins over, worst 316.0 ps | 0 pins over, worst 319.8 ps |
 | static IR drop per rail, 3 mW per SRAM | <= 3% | 2.65% | 2.66% |
 | router violations / DRC | 0 / clean | 0 / clean | 0 / clean |
-| SLVT share of cells | <= 25% | 4.55% | 5.64% |
-| utilization (cells, taps and SRAMs over the core) | about 43% base, 46% final | 45.3% routed (43.2% from synthesis with scan) | 47.9% routed (45.1% from synthesis with scan) |
-| cells | planned 50,000 | 47,114 at synthesis, 52,144 routed | 51,500 at synthesis, 58,318 routed |
+| SLVT share of cells | <= 25% | 4.55% | 5.69% |
+| utilization (cells, taps and SRAMs over the core) | about 43% base, 46% final | 45.3% routed (43.2% from synthesis with scan) | 47.8% routed (45.1% from synthesis with scan) |
+| cells | planned 50,000 | 47,114 at synthesis, 52,144 routed | 51,500 at synthesis, 58,264 routed |
 | 256-element gather with every lane on one word each cycle | recorded | 166 cycles (base RTL) | 72 cycles (bench `coalesce`, FIGURE lines) |
 
 Timing, slew, IR and DRC are sign-off's figures; the clock figures come from `make check-clock` (every flop and SRAM clock pin, extracted SPEF), the loop, SLVT share and utilization from the layout figures, and the rates from the benches.
@@ -61,11 +57,13 @@ The grant loop and the clock insertion of every run are followed in `runs/grant_
 
 Known weaknesses and open points (none of them is a sign-off or own-check miss):
 
-- A clean `make signoff` rebuild of both revisions, and with it a final revision built with the current tree step, has not been run (above).
+- The final revision's margins are thin: setup +5.0 ps at SS, the worst slew 319.8 ps against 320, hold +4.2 ps at FF, and its ECO stage closed only in the last of its three rounds (round 2 made the worst path 2.2 ps worse; the cause, a 91 um net in lane 7's issue window that sizing cannot shorten, is in the r15 record). A change upstream of the ECO can tip any of these.
+- Only the base was shown to repeat: r15's base gave r14's figures, but the final revision has been built by the current flow once.
+- Hold inside the block is closed in the block alone, with +5.0 ps (base) and +4.2 ps (final) at FF. Timing the block flat inside a chip has not been run; such timing can read hold inside a block a few ps worse than the block alone, so the chip should time the block flat (`vgu.v` with `vgu.spef`) at FF.
 - The grant loop bound that the repairs run under (`flow/grant_loop.tcl`) counts the 27 ps setup uncertainty twice, so it is 27 ps stricter than its comment states.
-- The balanced tree costs about three times the functional hold buffers of r11's tree (r14: 3,192 after the tree, r12: 1,032), because branches of different clock gates still differ by up to 30 ps.
+- The balanced tree costs about three times the functional hold buffers of r11's tree (base r14 and r15: 3,192 after the tree, final r15: 3,266, r12: 1,032), because branches of different clock gates still differ by up to 30 ps.
 - Two messages of the tree step share the number FLW-0959; the clash is left until the tree step changes again, since any edit there reruns the tree.
-- The ECO stage's repair gives the nets that it changes no wire in its timing until the next round's extraction; both runs needed one round.
+- The ECO stage's repair gives the nets that it changes no wire in its timing until the next round's extraction, and it only sizes and swaps, so it cannot mend a long wire; the base needed one round, the final revision of r15 all three.
 - Sustained rate: over long windows of back-to-back four-register gathers the unit averages 15.875 elements a cycle, not 16, because each change of gather loses about three cycles (a full-rate fill blocks reads of its own half, and a half is refilled only after the last grant of its gather). The peak figure of 16 holds over 64-cycle windows between changes.
 - Mutant 101 (the rejection tag reloaded while `seq_done_valid` is low) survives. It changes `seq_done_data` only while `seq_done_valid` is low, which the interface leaves undefined, and every report still carries the right tag and status (the argument is in the design review). Mutants 21 and 23, which change the order of service, are killed by the order-of-service tests.
 - The final revision adds 9.0% of cell area at synthesis (+572 um2), over the 8% that the outline allowed for; its utilization on the outline's basis is 45.1%, within the 46% target.
@@ -96,7 +94,7 @@ Other targets:
 | `make cts`, `grt`, `route`, `eco`, `gds` | clock tree, global and detailed routing, the ECO on the routed database (`SKIP_ECO=1` passes the routed database on), the final stage and GDS |
 | `make check-clock` | insertion delay, skew and clock slew at every corner and mode |
 | `make own-checks` | scan shift through every chain, four-state reset simulation, layout figures |
-| `make signoff` | both revisions through GDS, each with `signoff run` (`signoff/vgu.toml`, `signoff/vgu_final.toml`), the own checks and the clock check on `6_final.odb`, then `make compare-revisions` and its bad case (several hours on 8 threads; outside CI); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the base to its floorplan, then both revisions side by side through the ECO stage and GDS (a lock keeps one multi-threaded stage at a time), each with `signoff run` (`signoff/vgu.toml`, `signoff/vgu_final.toml`), the own checks and the clock check on `6_final.odb`, then `make compare-revisions` and its bad case (3 h 34 min from a clean checkout on 8 threads, run r15, with detailed routing at 13.4 GB; outside CI); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make final-source`, `make final-TARGET` | the final revision: the base's RTL, model and testbench with `eco/*.patch` applied under `build/final/src`, and any target of this table run for it into `build/final/vgu`, starting from the base's floorplan database |
 | `make compare-revisions` | die, core, every pin shape and every SRAM place of the two revisions' final databases must be identical (`compare-revisions-bad` shows it failing on a copy with one SRAM and one pin moved) |
 | `make views`, `make final-views` | the hand-off views of each revision into `build/views/base` and `build/views/final`: GDS, LEF abstract, netlists, SPEF, a standalone SDC for each mode and corner (port budgets resolved to numbers, checked against the mode SDCs, `views-bad` fails), and a Liberty model for each corner |
