@@ -32,6 +32,7 @@ The release runs, in the same clone on r15's databases (4 threads each):
 `signoff run signoff/vgu.toml --release` reads `SIGNOFF PASS vgu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`, and
 `signoff run signoff/vgu_final.toml --release` reads `SIGNOFF PASS vgu_final: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults`.
 Both revisions are signed off, and `lock` passes for both in this checkout (above).
+`make ci` passed on a fresh clone of 6942c19, the commit that first carried this section (6 passed, 0 failed, 4 threads, empty HOME, 12 minutes).
 
 | target | limit | base, r15 (= r14) | final revision, r15 |
 |---|---|---|---|
