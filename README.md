@@ -58,7 +58,7 @@ The grant loop and the clock insertion of every run are followed in `runs/grant_
 
 Known weaknesses and open points (none of them is a sign-off or own-check miss):
 
-- The final revision's margins are thin: setup +5.0 ps at SS, the worst slew 319.8 ps against 320, hold +4.2 ps at FF, and its ECO stage closed only in the last of its three rounds (round 2 made the worst path 2.2 ps worse; the cause, a 91 um net in lane 7's issue window that sizing cannot shorten, is in the r15 record). A change upstream of the ECO can tip any of these.
+- The final revision's margins are thin: setup +5.0 ps at SS, the worst slew 319.8 ps against 320, hold +4.2 ps at FF, and its ECO stage closed only in the last of its three rounds (after round 2 the worst path read -3.0 ps, 2.2 ps worse than before it; that path carries a 91 um net in lane 7's issue window that sizing cannot shorten, and round 3 closed it by a pin swap; the r15 record has the details). A change upstream of the ECO can tip any of these.
 - Only the base was shown to repeat: r15's base gave r14's figures, but the final revision has been built by the current flow once.
 - Hold inside the block is closed in the block alone, with +5.0 ps (base) and +4.2 ps (final) at FF. Timing the block flat inside a chip has not been run; such timing can read hold inside a block a few ps worse than the block alone, so the chip should time the block flat (`vgu.v` with `vgu.spef`) at FF.
 - The grant loop bound that the repairs run under (`flow/grant_loop.tcl`) counts the 27 ps setup uncertainty twice, so it is 27 ps stricter than its comment states.
