@@ -43,7 +43,7 @@ locked = mkdir -p $(dir $(THREADS_LOCK)) && flock $(THREADS_LOCK) env
 
 .PHONY: ci move-macro all synth floorplan global-place place ci-place check-floorplan report-place placement-map run-tcl outline clean FORCE
 .PHONY: cts grt route eco final gds check-clock check-clock-bad report-route clock-map routed-map signoff
-.PHONY: final-source compare-revisions compare-revisions-bad signoff-revision
+.PHONY: final-source compare-revisions compare-revisions-bad signoff-revision power-breakdown report-power
 all: place
 
 synth:        $(STAMPS)/synth.done
@@ -61,6 +61,8 @@ gds:          final
 # A key holds a hash of what its stage reads and is rewritten only when that hash changes, so a
 # stage is redone for new content, never for a new date.
 section = awk -v name="$(1)" '/^\# [A-Z][A-Z ]*$$/ { on = ($$0 == "\# " name) } on' flow/config.mk
+# The final revision's own settings for a stage, in a section of that name, count in its keys only.
+final_section = $(if $(filter final,$(VGU_REVISION)),; $(call section,$(1)))
 
 $(STAMPS)/%.key: FORCE
 	@mkdir -p $(@D)
@@ -73,19 +75,19 @@ $(STAMPS)/synth.key: KEY = sha256sum $(RTL) constraints/vgu_flow.sdc; \
 $(STAMPS)/floorplan.key: KEY = cat $(STAMPS)/synth.done; \
   sha256sum flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl; \
   $(if $(filter final,$(VGU_REVISION)),sha256sum flow/base_floorplan.tcl flow/base_macros.tcl $(VGU_BASE_FLOORPLAN);) \
-  $(call section,FLOORPLAN)
+  $(call section,FLOORPLAN) $(call final_section,FINAL REVISION)
 $(STAMPS)/global_place.key: KEY = cat $(STAMPS)/floorplan.done; \
-  sha256sum flow/global_place.tcl flow/scan_stitch.tcl; $(call section,PLACEMENT)
+  sha256sum flow/global_place.tcl flow/scan_stitch.tcl; $(call section,PLACEMENT) $(call final_section,FINAL PLACEMENT)
 $(STAMPS)/place.key: KEY = cat $(STAMPS)/global_place.done; sha256sum flow/repair_place.tcl flow/detail_place.tcl flow/grant_loop.tcl; \
-  $(call section,PLACEMENT)
+  $(call section,PLACEMENT) $(call final_section,FINAL PLACEMENT)
 $(STAMPS)/cts.key: KEY = cat $(STAMPS)/place.done; \
   sha256sum flow/clock_trunk.tcl flow/clock_sinks.tcl flow/clock_repair.tcl flow/scan_stitch.tcl flow/grant_loop.tcl \
-    constraints/vgu_flow.sdc; $(call section,CLOCK TREE AND REPAIR)
+    constraints/vgu_flow.sdc; $(call section,CLOCK TREE AND REPAIR) $(call final_section,FINAL CLOCK TREE)
 $(STAMPS)/grt.key: KEY = cat $(STAMPS)/cts.done; sha256sum flow/route_layers.tcl flow/global_route.tcl flow/grant_loop.tcl flow/reports.tcl; \
-  $(call section,ROUTING)
+  $(call section,ROUTING) $(call final_section,FINAL ROUTING)
 $(STAMPS)/route.key: KEY = cat $(STAMPS)/grt.done; sha256sum flow/detail_route.tcl; $(call section,ROUTING)
 $(STAMPS)/eco.key: KEY = cat $(STAMPS)/route.done; sha256sum flow/eco_extract.tcl flow/eco.tcl flow/final_rc.tcl flow/detail_route.tcl \
-  flow/route_layers.tcl; $(call section,ECO); echo "skip $(SKIP_ECO)"
+  flow/route_layers.tcl; $(call section,ECO) $(call final_section,FINAL ECO); echo "skip $(SKIP_ECO)"
 $(STAMPS)/final.key: KEY = cat $(STAMPS)/eco.done; sha256sum flow/final_rc.tcl flow/final_timing.tcl flow/reports.tcl; \
   $(call section,FINISHING)
 
@@ -313,6 +315,27 @@ compare-revisions-bad:
 	  cat $(BUILD_DIR)/compare_bad.log; echo "the revision compare passed a bad input"; exit 1; fi
 	@cat $(BUILD_DIR)/compare_bad.log
 	@grep -q 'COMPARE FAIL: 4 differences' $(BUILD_DIR)/compare_bad.log
+
+# POWER BREAKDOWN
+# Instance power summed by unit and by cell class: by default sign-off's (SIGNOFF_OUT/power/
+# instances.tsv, from the last sign-off run of this revision) on the final database.
+POWER_DB    ?= $(RESULTS)/6_final.odb
+POWER_TABLE ?= $(SIGNOFF_OUT)/power/instances.tsv
+power-breakdown:
+	VGU_POWER_DB=$(POWER_DB) VGU_POWER_UNITS=$(BUILD_DIR)/reports/power_units.tsv \
+	  openroad -no_init -no_splash -exit scripts/power_units.tcl > $(BUILD_DIR)/logs/power_units.log
+	python3 scripts/power_breakdown.py $(POWER_TABLE) $(BUILD_DIR)/reports/power_units.tsv --scale 1000 \
+	  | tee $(BUILD_DIR)/reports/power_breakdown.txt
+
+# An estimate for a stage before routing (make report-power POWER_DB=.../4_cts.odb), with the activity
+# that a sign-off run of the same revision recorded, to compare layouts; sign-off's figure is the one
+# that counts.
+POWER_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
+report-power:
+	VGU_ROOT=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VGU_POWER_DB=$(POWER_DB) \
+	  VGU_POWER_ACTIVITY=$(POWER_ACTIVITY) VGU_POWER_TABLE=$(BUILD_DIR)/reports/power_estimate.tsv \
+	  openroad -no_init -no_splash -exit flow/report_power.tcl > $(BUILD_DIR)/logs/report_power.log
+	$(MAKE) --no-print-directory power-breakdown POWER_TABLE=$(BUILD_DIR)/reports/power_estimate.tsv
 
 # MODEL
 -include model/murphi/model.mk
