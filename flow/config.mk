@@ -142,3 +142,17 @@ export VGU_GRANT_MARGIN    = 0
 export VGU_LOOP_TARGET     = 0
 endif
 
+# FINAL CLOCK TREE
+# Local trees of BUFx6f in place of BUFx12f. In r16 the builder's 1,002 BUFx12f, a root for each
+# branch and a leaf for every 20 registers, drew 5.7 of the tree's 8.0 mW, 3.5 mW of it inside the
+# cells. The builder takes its root buffer for every level, so both are set. At the tree
+# step BUFx6f cut the tree's power by 2.0 mW and kept the branch means of BUFx12f (301 to 326 ps at
+# SS), where BUFx4 cut 2.6 mW but put them 11 ps later, 342 ps at the latest register. Signed off
+# in r18, the tree drew 2.2 mW less.
+ifeq ($(VGU_REVISION),final)
+export VGU_LEAF_BUFFER = BUFx6f_ASAP7_75t_SL
+export VGU_LOCAL_ROOT_BUFFER = BUFx6f_ASAP7_75t_SL
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+  -apply_ndr none -root_buf $(VGU_LOCAL_ROOT_BUFFER) -tree_buf $(VGU_LEAF_BUFFER) \
+  -sink_clustering_buffer $(VGU_LEAF_BUFFER) -buf_list {$(VGU_LEAF_BUFFER) $(VGU_LOCAL_ROOT_BUFFER)}
+endif

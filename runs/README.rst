@@ -230,6 +230,42 @@ r09 stopped in detailed routing, so its WNS, TNS and hold are the flow's at glob
      - 8,306
      - 47.8 %
      - 5.7 %
+   * - r16 final
+     - release 1.0's final revision rebuilt for its power report (132.6 mW, 33.4 mW in standard cells)
+     - GDS
+     - +5.0
+     - 0
+     - +4.2
+     - +27.1
+     - 0
+     - 0
+     - 8,306
+     - 47.8 %
+     - 5.7 %
+   * - r17 final
+     - power trials at placement and at the tree step: placement buffering (none lower), local trees of BUFx8, BUFx6f and BUFx4 (BUFx6f kept)
+     - clock tree
+     - 0.0
+     - 0
+     - +5.1
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+   * - r18 final
+     - local clock trees of BUFx6f on r16's placement, one ECO round (130.2 mW, 30.9 mW in standard cells)
+     - GDS
+     - +6.2
+     - 0
+     - +4.5
+     - +36.7
+     - 0
+     - 0
+     - 8,165
+     - 47.4 %
+     - 5.7 %
 
 r02 ran on the first RTL drop, r01 and r03 on the revised lane issue window, r04 and r05 also on the revised command decoder and pass sequencer, r06 also on the revised write queue and pass sequencer, r07 also on the issue pointer that the grant selects, and r08 on the RTL of the trial netlist with a reorder depth of 6.
 r09 started from r08's placed database.
@@ -240,3 +276,6 @@ r12 was built by ``make`` on the frozen base with the row gap and the new grid, 
 r13 is the final revision, built from r12's floorplan database with the budgeted clock tree, and read as r10; its DRC count is the router's 21 Rect Only markers on the double-width clock nets.
 r14 started from r12's placed database, and r13 + ECO is r13's routed database after the ECO stage of commit a361b5b; both are read as r10, and both are signed off (SIGNOFF PASS).
 r15 is one ``make signoff`` from a clean checkout (``runs/r15-clean-signoff/record.rst``): its base repeats r14's figures (its placed database has r14's SHA-1), and its final revision replaces r13 + ECO as the signed-off final revision; both are read as r10 and signed off (SIGNOFF PASS).
+r16 rebuilt release 1.0's final revision from commit 60c2812 to read sign-off's power report (``runs/r16-power-breakdown/record.rst``); it repeats r15's figures and is signed off (SIGNOFF PASS).
+r17's trials stopped at the stage that they changed; its row is the BUFx6f trial at the tree step, with the flow's figures there (``runs/r17-power-trials/record.rst``).
+r18 was routed from r16's placement and read as r10 (``runs/r18-final-tree/record.rst``); sign-off passes every check but the power goal and the record of the new power figure, which stand in ``signoff/pending``.

@@ -95,6 +95,16 @@ The loop is short of the target because its request registers are clocked about 
      - 27.1
      - 327.2 / 261.8 / 228.5
      - r15, ``make signoff`` from a clean checkout of commit 25ee9d0
+   * - final
+     - routed, extracted, after the ECO
+     - 27.1
+     - 327.2 / 261.8 / 228.5
+     - r16, release 1.0's final revision rebuilt from commit 60c2812
+   * - final
+     - routed, extracted, after the ECO
+     - 36.7
+     - 313.4 / 250.5 / 220.6
+     - r18, local clock trees of BUFx6f on r16's placement
 
 Wire model
 ----------

@@ -19,6 +19,12 @@ start = "build/vgu/results/2_floorplan.odb"
 keep = ["pins", "pin_order", "outline"]
 reason = "same-word coalescing is built in the frozen base's outline, with its pins, macros and grid"
 
+# Standard-cell power on the workload, SRAMs left out: at most 85% of release 1.0's 33.4 mW
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 28.4
+
 [[mode]]
 name = "func"
 sdc = ["constraints/vgu_func.sdc"]
