@@ -106,8 +106,16 @@ The figures below are the latest arrival and the spread over every flop and SRAM
      - shift
      - 325.5 / 260.3 / 227.1
      - 66.7 / 56.6 / 52.4
+   * - final, r18 (release 1.1 candidate)
+     - func
+     - 313.4 / 250.5 / 220.6
+     - 49.6 / 42.4 / 42.0
+   * - final, r18 (release 1.1 candidate)
+     - shift
+     - 311.7 / 249.0 / 219.2
+     - 49.6 / 42.4 / 42.0
 
-Both revisions meet both limits; the latest sink is a register (``fill/bank_write_data[267]`` in the base, ``g_lane[3].reorder/g_slot[1].data[27]`` in the final revision), and the SRAMs are clocked ahead of the registers that feed them.
+Both revisions meet both limits; the latest sink is a register (``fill/bank_write_data[267]`` in the base, ``g_lane[3].reorder/g_slot[1].data[27]`` in the final revision of r15, ``g_lane[5].reorder/g_slot[1].data[31]`` in r18, whose local trees are of BUFx6f), and the SRAMs are clocked ahead of the registers that feed them.
 Both revisions have the AO22 clock mux, through which both clocks pass one stage, so shift mode runs about 2 ps ahead of func mode.
 (The final revision's earlier layout, r13, still had synthesis's AND2 and AO21 there and ran 13 ps behind in shift mode.)
 The Liberty model of each corner carries the block's insertion on ``clk`` as ``min_clock_tree_path`` and ``max_clock_tree_path``, and the chip's tree should balance the ``clk`` pin against its own sinks with those figures: 234.5 and 306.4 ps at SS, 185.6 and 247.1 ps at TT, 159.7 and 218.0 ps at FF in the base's models (r15, as r14), and 235.5 and 308.6 ps, 186.2 and 247.5 ps, 160.0 and 216.4 ps in the final revision's (r15).
@@ -221,6 +229,39 @@ The analysis puts 3 mW into each SRAM, and the static drop is limited to 3% on e
 r10 read 10.9% on VDD and 8.5% on VSS (sign-off ``ir``), most of it along M9 to the M8 straps over the south SRAM row.
 The grid was changed from r12 on (M8 at 5.4 um, denser straps over the SRAMs; the VGU plan, Power, gives the trace), and sign-off's ``ir`` reads 2.65% on VDD and 2.58% on VSS in the base (r15, as r14), and 2.66% and 2.59% in the final revision (r15).
 The chip's own drop adds to the block's, so the chip's budget must leave room for both.
+
+Power
+-----
+
+Sign-off's ``power`` check runs the testbench's workload (``+test=workload``: a 256-element gather, then 16 overlapped 1,024-element gathers at full rate) on the final netlist at 1.1 GHz, and reads TT power with the extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - total (mW)
+     - SRAMs (mW)
+     - standard cells (mW)
+     - run
+   * - base
+     - 130.3
+     - not recorded
+     - not recorded
+     - r15
+   * - final, release 1.0
+     - 132.6
+     - 99.2 (Liberty 51.2, and 3 mW a bank, 48.0)
+     - 33.4
+     - r15 and r16
+   * - final, release 1.1 candidate
+     - 130.2
+     - 99.3 (Liberty 51.3, and 48.0)
+     - 30.9
+     - r18
+
+The SRAM model has a typical view only and draws about 3 mW a bank in Liberty, mostly on its clock pin at every edge; the analysis adds the 3 mW a bank that the specification's limits give each SRAM, so the SRAM share is an estimate.
+Standard-cell leakage is 0.15 mW, and 32 units draw about 4.2 W on this workload.
+In the final revision's standard cells of r18, flops take 9.5 mW, data buffers 7.2 mW, other logic and inverters 7.0 mW, the clock tree 6.2 mW and hold buffers 1.0 mW (``make final-power-breakdown``).
 
 Views
 -----

@@ -532,6 +532,7 @@ Placement
 * Each ``same_request`` net goes to all 16 arbiters, with two AND-OR inputs in each.
 * The grant AND-OR of each arbiter sits with its winner logic.
 * The macro array, pins, power grid and clock structure are the base's, taken from its floorplan database. The floorplan comparison of the two revisions checks the pins and macros.
+* The local clock trees below the branches are built of BUFx6f, where the base's are of BUFx12f. At the tree step the branch means stay where BUFx12f puts them, and on the workload the tree draws 2.2 mW less (runs r17 and r18).
 * The 120 new registers are ungated and join the 16 scan chains. ``pair_match`` is on the ungated register tree. ``lane_granted`` ends loop paths and is clocked from the branch of the request registers (see Grant loop under Budgets).
 
 Grant loop with coalescing

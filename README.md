@@ -10,7 +10,28 @@ It is delivered as a base revision and a final revision that adds same-word coal
 
 ## Status
 
-Both revisions are signed off from one command on a clean checkout: `NUM_CORES=8 make signoff SIGNOFF_ARGS=--record` on a fresh clone of commit 25ee9d0 with an empty build folder (run r15, 3 h 34 min, exit status 0; `runs/r15-clean-signoff/record.rst`) built the base and the final revision through the ECO stage and GDS and read:
+Release 1.0 (commit 60c2812, run r15) signs off both revisions, as described below, and stays buildable from that commit.
+Release 1.1, which recovers power in the final revision, is not released: its clean-checkout `make signoff`, the release runs and the recorded `runs/signoff.csv` have not been run.
+The base is unchanged from release 1.0.
+On this commit the final revision (run r18, built from r16's placement outside a clean checkout) reads
+
+    SIGNOFF FAIL vgu_final (not signed off): 28 passed; failed: goals, record; not applicable: antenna, rebuilt, levels, faults
+
+and both misses stand in `signoff/pending`, so the same run of this tree reads SIGNOFF OPEN:
+
+- `vgu_final:goals:cell_power_mw`: 30.9 mW of standard-cell power on the workload against the goal of at most 28.4 mW (85% of release 1.0's 33.4 mW), after three attempts (`runs/r17-power-trials/record.rst`, `runs/r18-final-tree/record.rst`). What stays is 9.5 mW of flops whose clocks and data the workload uses and 5.7 mW of switching on the wires that the data buffers drive (`runs/r16-power-breakdown/record.rst`).
+- `vgu_final:record:listed`: the new figure `cell_power_mw` is not in `runs/signoff.csv` until the release run records it.
+
+What changed from release 1.0, in the final revision only (the base's stage keys keep their content):
+
+- The local clock trees below the branches are built of BUFx6f instead of BUFx12f (`FINAL CLOCK TREE` in `flow/config.mk`): 2.2 mW less in the tree, 2.5 mW less in standard cells, one ECO round instead of three, and every margin of release 1.0 held but hold at SS (+16.4 ps against +21.5 ps; the worst hold, at FF, is +4.5 ps against +4.2 ps).
+- `signoff/vgu_final.toml` has the goal `cell_power_mw` (`power_mw - macro_power_mw`, at most 28.4).
+- The final revision's own sections of `flow/config.mk` count in its stage keys.
+- `make power-breakdown` sums sign-off's instance power by unit and cell class, and `make report-power` estimates a stage's power before routing.
+
+r18 ran check-clock and the own checks (all passing) but not `make compare-revisions`, because the base was not rebuilt beside it.
+
+Both revisions of release 1.0 are signed off from one command on a clean checkout: `NUM_CORES=8 make signoff SIGNOFF_ARGS=--record` on a fresh clone of commit 25ee9d0 with an empty build folder (run r15, 3 h 34 min, exit status 0; `runs/r15-clean-signoff/record.rst`) built the base and the final revision through the ECO stage and GDS and read:
 
     [base] SIGNOFF PASS vgu: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
     [final] SIGNOFF PASS vgu_final: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
@@ -18,7 +39,7 @@ Both revisions are signed off from one command on a clean checkout: `NUM_CORES=8
 
 with every own check (scan shift, four-state, layout figures with the grant loop, SLVT share and utilization) and check-clock at every corner and mode passing on both, and the comparison's bad case failing with 4 differences.
 `lock` is not applicable in a clone with no copy of the specification's locked limits beside it; in this checkout, whose `signoff/vgu.limits.toml` is the same file, `signoff run signoff/vgu.toml --only lock` and the same for `vgu_final` pass.
-`signoff/pending` is empty.
+`signoff/pending` was empty in release 1.0.
 The base's RTL and outline are frozen (die 237.168 x 131.760 um, core 232.848 x 127.440 um; the VGU plan, Outline).
 
 r15's base repeats r14 figure for figure: its placed database has r14's SHA-1, and its routed wire length, sign-off figures, own-check and clock figures are r14's (the databases from the tree step on differ from r14's in their bytes; which bytes was not looked into).
@@ -34,32 +55,37 @@ The release runs, in the same clone on r15's databases (4 threads each):
 Both revisions are signed off, and `lock` passes for both in this checkout (above).
 `make ci` passed on a fresh clone of 6942c19, the commit that first carried this section (6 passed, 0 failed, 4 threads, empty HOME, 12 minutes).
 
-| target | limit | base, r15 (= r14) | final revision, r15 |
-|---|---|---|---|
-| core clock, setup at SS with 5% OCV | 909 ps, slack >= 0 | +22.1 ps | +5.0 ps |
-| hold at SS, TT and FF | slack >= 0 | +10.5 / +10.4 / +5.0 ps | +21.5 / +11.3 / +4.2 ps |
-| grant loop setup slack at SS | base >= 120 ps, final >= 0 | +129.5 ps | +27.1 ps |
-| 256-element conflict-free gather, first write to last result | <= 80 cycles | 72 cycles | 72 cycles |
-| peak rate, 64-cycle average in overlapped gathers | >= 16 elements a cycle | 16.000 | 16.000 |
-| index-to-result latency without collisions | <= 6 cycles | 5 cycles | 5 cycles |
-| clock insertion delay, SS / TT / FF, func mode | <= 350 ps | 324.9 / 261.4 / 230.2 ps | 327.2 / 261.8 / 228.5 ps |
-| clock insertion delay, SS / TT / FF, shift mode | <= 350 ps | 323.2 / 259.9 / 228.8 ps | 325.5 / 260.3 / 227.1 ps |
-| clock skew, SS / TT / FF | <= 80 ps | 65.2 / 56.5 / 54.3 ps | 66.7 / 56.6 / 52.4 ps |
-| slew at SS | <= 320 ps | 0 pins over, worst 316.0 ps | 0 pins over, worst 319.8 ps |
-| static IR drop per rail, 3 mW per SRAM | <= 3% | 2.65% | 2.66% |
-| router violations / DRC | 0 / clean | 0 / clean | 0 / clean |
-| SLVT share of cells | <= 25% | 4.55% | 5.69% |
-| utilization (cells, taps and SRAMs over the core) | about 43% base, 46% final | 45.3% routed (43.2% from synthesis with scan) | 47.8% routed (45.1% from synthesis with scan) |
-| cells | planned 50,000 | 47,114 at synthesis, 52,144 routed | 51,500 at synthesis, 58,264 routed |
-| 256-element gather with every lane on one word each cycle | recorded | 166 cycles (base RTL) | 72 cycles (bench `coalesce`, FIGURE lines) |
+| target | limit | base, r15 (= r14) | final revision, r15 (release 1.0) | final revision, r18 (release 1.1, not from a clean run) |
+|---|---|---|---|---|
+| core clock, setup at SS with 5% OCV | 909 ps, slack >= 0 | +22.1 ps | +5.0 ps | +6.2 ps |
+| hold at SS, TT and FF | slack >= 0 | +10.5 / +10.4 / +5.0 ps | +21.5 / +11.3 / +4.2 ps | +16.4 / +12.0 / +4.5 ps |
+| grant loop setup slack at SS | base >= 120 ps, final >= 0 | +129.5 ps | +27.1 ps | +36.7 ps |
+| 256-element conflict-free gather, first write to last result | <= 80 cycles | 72 cycles | 72 cycles | 72 cycles |
+| peak rate, 64-cycle average in overlapped gathers | >= 16 elements a cycle | 16.000 | 16.000 | 16.000 |
+| index-to-result latency without collisions | <= 6 cycles | 5 cycles | 5 cycles | 5 cycles |
+| clock insertion delay, SS / TT / FF, func mode | <= 350 ps | 324.9 / 261.4 / 230.2 ps | 327.2 / 261.8 / 228.5 ps | 313.4 / 250.5 / 220.6 ps |
+| clock insertion delay, SS / TT / FF, shift mode | <= 350 ps | 323.2 / 259.9 / 228.8 ps | 325.5 / 260.3 / 227.1 ps | 311.7 / 249.0 / 219.2 ps |
+| clock skew, SS / TT / FF | <= 80 ps | 65.2 / 56.5 / 54.3 ps | 66.7 / 56.6 / 52.4 ps | 49.6 / 42.4 / 42.0 ps |
+| slew at SS | <= 320 ps | 0 pins over, worst 316.0 ps | 0 pins over, worst 319.8 ps | 0 pins over, worst 315.4 ps |
+| static IR drop per rail, 3 mW per SRAM | <= 3% | 2.65% | 2.66% | 2.66% |
+| router violations / DRC | 0 / clean | 0 / clean | 0 / clean | 0 / clean |
+| SLVT share of cells | <= 25% | 4.55% | 5.69% | 5.71% |
+| utilization (cells, taps and SRAMs over the core) | about 43% base, 46% final | 45.3% routed (43.2% from synthesis with scan) | 47.8% routed (45.1% from synthesis with scan) | 47.4% routed |
+| cells | planned 50,000 | 47,114 at synthesis, 52,144 routed | 51,500 at synthesis, 58,264 routed | 51,500 at synthesis, 58,371 routed |
+| 256-element gather with every lane on one word each cycle | recorded | 166 cycles (base RTL) | 72 cycles (bench `coalesce`, FIGURE lines) | 72 cycles |
+| power on the workload, `power_mw` (SRAMs: Liberty share and the limits' 3 mW a bank) | recorded | 130.3 mW (split not recorded in r15) | 132.6 mW (SRAMs 99.2 = 51.2 + 48.0, standard cells 33.4) | 130.2 mW (SRAMs 99.3 = 51.3 + 48.0, standard cells 30.9) |
+| standard-cell power, `power_mw - macro_power_mw` | final <= 28.4 mW | not a target | 33.4 mW | 30.9 mW (open, `signoff/pending`) |
 
-Timing, slew, IR and DRC are sign-off's figures; the clock figures come from `make check-clock` (every flop and SRAM clock pin, extracted SPEF), the loop, SLVT share and utilization from the layout figures, and the rates from the benches.
+Timing, slew, IR, DRC and power are sign-off's figures (power on the bench's workload at 1.1 GHz, TT corner); the clock figures come from `make check-clock` (every flop and SRAM clock pin, extracted SPEF), the loop, SLVT share and utilization from the layout figures, and the rates from the benches.
 The grant loop and the clock insertion of every run are followed in `runs/grant_loop.rst`, every run in `runs/README.rst`, and the ECO stage's attempts in `runs/eco-stage/record.rst`.
 
-Known weaknesses and open points (none of them is a sign-off or own-check miss):
+Known weaknesses and open points (the two rows of `signoff/pending` above are the only sign-off misses; no own check misses):
 
-- The final revision's margins are thin: setup +5.0 ps at SS, the worst slew 319.8 ps against 320, hold +4.2 ps at FF, and its ECO stage closed only in the last of its three rounds (after round 2 the worst path read -3.0 ps, 2.2 ps worse than before it; that path carries a 91 um net in lane 7's issue window that sizing cannot shorten, and round 3 closed it by a pin swap; the r15 record has the details). A change upstream of the ECO can tip any of these.
-- Only the base was shown to repeat: r15's base gave r14's figures, but the final revision has been built by the current flow once.
+- The final revision's margins are thin. In release 1.0 (r15) they were setup +5.0 ps at SS, the worst slew 319.8 ps against 320, hold +4.2 ps at FF, and its ECO stage closed only in the last of its three rounds (after round 2 the worst path read -3.0 ps; that path carries a 91 um net in lane 7's issue window that sizing cannot shorten, and round 3 closed it by a pin swap; the r15 record has the details). r18 reads +6.2 ps, 315.4 ps and +4.5 ps and closed in one round, but it keeps r15's placement, so the 91 um net is still there: it was not fixed at placement (none of r17's placement trials went forward). A change upstream of the ECO can tip any of these.
+- r18's hold at SS is +16.4 ps against r15's +21.5 ps; its worst hold, at FF, is better than r15's.
+- r17's trials ran on 4 threads and r18 on 8, from r16's placement; the release run builds the final revision from its floorplan on 8 threads, and its figures may differ from r18's.
+- Power and the static drop rest on the SRAM's typical-only Liberty and the limits' 3 mW a bank, so they are estimates; the base's power was recorded as a total only (130.3 mW in r15), and its split comes with the next clean run.
+- r15's base gave r14's figures, and r16 gave r15's final revision figure for figure from commit 60c2812; r18's final revision has been built once.
 - Hold inside the block is closed in the block alone, with +5.0 ps (base) and +4.2 ps (final) at FF. Timing the block flat inside a chip has not been run; such timing can read hold inside a block a few ps worse than the block alone, so the chip should time the block flat (`vgu.v` with `vgu.spef`) at FF.
 - The grant loop bound that the repairs run under (`flow/grant_loop.tcl`) counts the 27 ps setup uncertainty twice, so it is 27 ps stricter than its comment states.
 - The balanced tree costs about three times the functional hold buffers of r11's tree (base r14 and r15: 3,192 after the tree, final r15: 3,266, r12: 1,032), because branches of different clock gates still differ by up to 30 ps.
@@ -98,6 +124,7 @@ Other targets:
 | `make signoff` | the base to its floorplan, then both revisions side by side through the ECO stage and GDS (a lock keeps one multi-threaded stage at a time), each with `signoff run` (`signoff/vgu.toml`, `signoff/vgu_final.toml`), the own checks and the clock check on `6_final.odb`, then `make compare-revisions` and its bad case (3 h 34 min from a clean checkout on 8 threads, run r15, with detailed routing at 13.4 GB; outside CI); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make final-source`, `make final-TARGET` | the final revision: the base's RTL, model and testbench with `eco/*.patch` applied under `build/final/src`, and any target of this table run for it into `build/final/vgu`, starting from the base's floorplan database |
 | `make compare-revisions` | die, core, every pin shape and every SRAM place of the two revisions' final databases must be identical (`compare-revisions-bad` shows it failing on a copy with one SRAM and one pin moved) |
+| `make power-breakdown`, `make report-power` | sign-off's instance power (`power/instances.tsv` of the last sign-off run) summed by unit and cell class on `6_final.odb`, and an estimate for a stage before routing (`POWER_DB`) with the workload activity of a sign-off run, to compare layouts |
 | `make views`, `make final-views` | the hand-off views of each revision into `build/views/base` and `build/views/final`: GDS, LEF abstract, netlists, SPEF, a standalone SDC for each mode and corner (port budgets resolved to numbers, checked against the mode SDCs, `views-bad` fails), and a Liberty model for each corner |
 | `make report-route`, `routed-map` | routed timing at each corner with the grant loop, and the routed picture |
 | `make model` | the Murphi models of the buffer protocol (outside CI; `make model-negative` shows each failing on a broken variant) |
