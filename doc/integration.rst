@@ -118,7 +118,7 @@ The figures below are the latest arrival and the spread over every flop and SRAM
 Both revisions meet both limits; the latest sink is a register (``fill/bank_write_data[267]`` in the base, ``g_lane[3].reorder/g_slot[1].data[27]`` in the final revision of r15, ``g_lane[5].reorder/g_slot[1].data[31]`` in r18, whose local trees are of BUFx6f), and the SRAMs are clocked ahead of the registers that feed them.
 Both revisions have the AO22 clock mux, through which both clocks pass one stage, so shift mode runs about 2 ps ahead of func mode.
 (The final revision's earlier layout, r13, still had synthesis's AND2 and AO21 there and ran 13 ps behind in shift mode.)
-The Liberty model of each corner carries the block's insertion on ``clk`` as ``min_clock_tree_path`` and ``max_clock_tree_path``, and the chip's tree should balance the ``clk`` pin against its own sinks with those figures: 234.5 and 306.4 ps at SS, 185.6 and 247.1 ps at TT, 159.7 and 218.0 ps at FF in the base's models (r15, as r14), and 235.5 and 308.6 ps, 186.2 and 247.5 ps, 160.0 and 216.4 ps in the final revision's (r15).
+The Liberty model of each corner carries the block's insertion on ``clk`` as ``min_clock_tree_path`` and ``max_clock_tree_path``, and the chip's tree should balance the ``clk`` pin against its own sinks with those figures: 234.5 and 306.4 ps at SS, 185.6 and 247.1 ps at TT, 159.7 and 218.0 ps at FF in the base's models (r15, as r14), 235.5 and 308.6 ps, 186.2 and 247.5 ps, 160.0 and 216.4 ps in the final revision's of r15, and 238.8 and 295.5 ps, 188.9 and 236.7 ps, 162.4 and 208.9 ps in those of r18 (``make final-views``).
 
 Port timing
 -----------
@@ -177,6 +177,16 @@ A port delay with ``-max`` counts from the late arrival and one with ``-min`` fr
      - 291.7 / 247.9
      - 233.9 / 198.9
      - 203.7 / 174.2
+   * - final r18, func (``clk``)
+     - 298.5 / 251.4
+     - 236.8 / 201.8
+     - 206.4 / 174.6
+   * - final r18, shift (``scan_clk``)
+     - 295.0 / 249.9
+     - 235.6 / 199.8
+     - 204.2 / 174.5
+
+``make final-views`` on r18 resolved the last two rows; its standalone SDCs match the mode SDCs at every port (largest difference 0.001 ps).
 
 Reset
 -----

@@ -84,6 +84,14 @@ BUFx6f keeps the branch means of BUFx12f and takes 2.4 mW off the tree step; BUF
 The final revision's settings now build the local trees of BUFx6f (``FINAL CLOCK TREE`` in ``flow/config.mk``).
 Hold buffers stay near r16's (3,182 against 3,135 at the tree step).
 
+Hold buffers at the tree
+------------------------
+
+With the BUFx6f trees, repair at the tree step put in 3,182 hold buffers (0.97 mW), nearly all on the lane_write_data and lane_index input paths (``runs/r16-power-breakdown/record.rst``).
+Repairing functional hold to 10 ps instead of 20 ps at that step left 2,532 (0.86 mW), 0.2 mW less in standard cells.
+We did not take it forward: it saves a tenth of a milliwatt and leaves routing and the ECO with 10 ps less hold margin, where r18 already reads +4.5 ps at FF.
+Holding these inputs by the tree would need their registers clocked ahead of the mean arrival that the port budgets count from, which the branch balance does not do; it was not tried.
+
 Sizing recovery after closure
 -----------------------------
 

@@ -71,3 +71,5 @@ Every margin of release 1.0 holds but hold at SS, which reads +16.4 ps against +
 The smaller local buffers put the registers earlier, nearer the SRAMs: insertion fell by 8 to 14 ps and skew by 10 to 17 ps, and the grant loop gained 9.6 ps.
 
 Standard-cell power is 7.5% below r15, short of the 15% that the target asks; ``runs/r16-power-breakdown/record.rst`` gives what limits it.
+
+``clock_arrival.png`` (``make final-clock-map`` after check-clock) draws every register of r18 at its place, coloured by its clock arrival at SS in func mode, from 263.9 ps (blue) to 313.4 ps (dark red) in 9 bins of 5.5 ps; the SRAMs are the outlined boxes along the south edge.
