@@ -30,7 +30,7 @@ What changed from release 1.0, in the final revision only (the base's stage keys
 - `make power-breakdown` sums sign-off's instance power by unit and cell class, and `make report-power` estimates a stage's power before routing.
 
 r18 ran check-clock and the own checks (all passing) but not `make compare-revisions`, because the base was not rebuilt beside it.
-`make final-views` built r18's hand-off views; every standalone SDC matches its mode SDC at every port (largest difference 0.001 ps), and the integration notes carry its clock, port arrival and power figures.
+`make final-views` built r18's hand-off views; every standalone SDC matches its mode SDC at every port (largest difference 0.001 ps), `make final-views-bad` fails as it must (2,540 port slacks off by 2 ps), and the integration notes carry its clock, port arrival and power figures.
 
 Both revisions of release 1.0 are signed off from one command on a clean checkout: `NUM_CORES=8 make signoff SIGNOFF_ARGS=--record` on a fresh clone of commit 25ee9d0 with an empty build folder (run r15, 3 h 34 min, exit status 0; `runs/r15-clean-signoff/record.rst`) built the base and the final revision through the ECO stage and GDS and read:
 
