@@ -17,7 +17,7 @@ On this commit the final revision (run r18, built from r16's placement outside a
 
     SIGNOFF FAIL vgu_final (not signed off): 28 passed; failed: goals, record; not applicable: antenna, rebuilt, levels, faults
 
-and both misses stand in `signoff/pending`, so the same run of this tree reads SIGNOFF OPEN:
+and both misses stand in `signoff/pending`, so the same run of this tree reads `SIGNOFF OPEN vgu_final (not signed off): 28 passed; open: goals, record` (run again on r18 with the pending list of this commit):
 
 - `vgu_final:goals:cell_power_mw`: 30.9 mW of standard-cell power on the workload against the goal of at most 28.4 mW (85% of release 1.0's 33.4 mW), after three attempts (`runs/r17-power-trials/record.rst`, `runs/r18-final-tree/record.rst`). What stays is 9.5 mW of flops whose clocks and data the workload uses and 5.7 mW of switching on the wires that the data buffers drive (`runs/r16-power-breakdown/record.rst`).
 - `vgu_final:record:listed`: the new figure `cell_power_mw` is not in `runs/signoff.csv` until the release run records it.
@@ -49,12 +49,13 @@ r15's final revision has r13's placement and the current tree step (AO22 clock m
 
 ### Release 1.0
 
-Release 1.0 is the commit that carries this paragraph; its figures are those of r15 below.
+Release 1.0 is commit 60c2812 (the paragraph first stood in 6942c19); its figures are those of r15 in the table's first two result columns.
 The release runs, in the same clone on r15's databases (4 threads each):
 `signoff run signoff/vgu.toml --release` reads `SIGNOFF PASS vgu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`, and
 `signoff run signoff/vgu_final.toml --release` reads `SIGNOFF PASS vgu_final: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults`.
 Both revisions are signed off, and `lock` passes for both in this checkout (above).
 `make ci` passed on a fresh clone of 6942c19, the commit that first carried this section (6 passed, 0 failed, 4 threads, empty HOME, 12 minutes).
+`make ci` passed again on a fresh clone of fda96da, with release 1.1's changes so far (6 passed, 0 failed, 4 threads, empty HOME).
 
 | target | limit | base, r15 (= r14) | final revision, r15 (release 1.0) | final revision, r18 (release 1.1, not from a clean run) |
 |---|---|---|---|---|
