@@ -82,6 +82,7 @@ The builder takes the root buffer for every level of the trees below the branche
 
 BUFx6f keeps the branch means of BUFx12f and takes 2.4 mW off the tree step; BUFx4 takes 0.5 mW more but moves every branch about 11 ps later, to 341.7 ps at the latest register before routing, which leaves too little of the 350 ps limit for the routed tree and puts the registers 11 ps further behind the SRAMs that the grant loop ends at.
 The final revision's settings now build the local trees of BUFx6f (``FINAL CLOCK TREE`` in ``flow/config.mk``).
+A later trial on top of it, BUFx6f for the ungated branch buffers and BUFx12f for the 16 taps, took 0.16 mW more off the standard cells at the tree step (branch means 298.6 to 327.3 ps); it was run to the tree step only, and the settings do not carry it.
 Hold buffers stay near r16's (3,182 against 3,135 at the tree step).
 
 Hold buffers at the tree
