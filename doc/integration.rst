@@ -253,25 +253,26 @@ Sign-off's ``power`` check runs the testbench's workload (``+test=workload``: a 
      - SRAMs (mW)
      - standard cells (mW)
      - run
-   * - base
+   * - base, releases 1.0 and 1.1
      - 130.3
-     - not recorded
-     - not recorded
-     - r15
+     - 98.8 (Liberty 50.8, and 48.0)
+     - 31.5
+     - r15 (total), r19 (split)
    * - final, release 1.0
      - 132.6
      - 99.2 (Liberty 51.2, and 3 mW a bank, 48.0)
      - 33.4
      - r15 and r16
-   * - final, release 1.1 candidate
+   * - final, release 1.1 (power goal of 28.4 mW missed, not signed off)
      - 130.2
      - 99.3 (Liberty 51.3, and 48.0)
      - 30.9
-     - r18
+     - r18 and r19
 
 The SRAM model has a typical view only and draws about 3 mW a bank in Liberty, mostly on its clock pin at every edge; the analysis adds the 3 mW a bank that the specification's limits give each SRAM, so the SRAM share is an estimate.
 Standard-cell leakage is 0.15 mW, and 32 units draw about 4.2 W on this workload.
-In the final revision's standard cells of r18, flops take 9.5 mW, data buffers 7.2 mW, other logic and inverters 7.0 mW, the clock tree 6.2 mW and hold buffers 1.0 mW (``make final-power-breakdown``).
+In the final revision's standard cells of r19 (as r18), flops take 9.5 mW, data buffers 7.2 mW, other logic and inverters 7.0 mW, the clock tree 6.2 mW and hold buffers 1.0 mW (``make final-power-breakdown``).
+In the base's of r19, flops take 9.2 mW, data buffers 6.5 mW, other logic and inverters 6.4 mW, the clock tree 8.4 mW and hold buffers 1.0 mW (``make power-breakdown``); the table by unit and class is in the r19 run record.
 
 Views
 -----

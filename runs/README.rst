@@ -266,6 +266,30 @@ r09 stopped in detailed routing, so its WNS, TNS and hold are the flow's at glob
      - 8,165
      - 47.4 %
      - 5.7 %
+   * - r19 base
+     - release 1.1: ``make signoff`` from a clean checkout of commit 616706c, the base repeats r15
+     - GDS
+     - +22.1
+     - 0
+     - +5.0
+     - +129.5
+     - 0
+     - 0
+     - 7,561
+     - 45.3 %
+     - 4.6 %
+   * - r19 final
+     - release 1.1: the same command, the final revision repeats r18 (130.2 mW, 30.9 mW in standard cells)
+     - GDS
+     - +6.2
+     - 0
+     - +4.5
+     - +36.7
+     - 0
+     - 0
+     - 8,165
+     - 47.4 %
+     - 5.7 %
 
 r02 ran on the first RTL drop, r01 and r03 on the revised lane issue window, r04 and r05 also on the revised command decoder and pass sequencer, r06 also on the revised write queue and pass sequencer, r07 also on the issue pointer that the grant selects, and r08 on the RTL of the trial netlist with a reorder depth of 6.
 r09 started from r08's placed database.
@@ -279,3 +303,4 @@ r15 is one ``make signoff`` from a clean checkout (``runs/r15-clean-signoff/reco
 r16 rebuilt release 1.0's final revision from commit 60c2812 to read sign-off's power report (``runs/r16-power-breakdown/record.rst``); it repeats r15's figures and is signed off (SIGNOFF PASS).
 r17's trials stopped at the stage that they changed; its row is the BUFx6f trial at the tree step, with the flow's figures there (``runs/r17-power-trials/record.rst``).
 r18 was routed from r16's placement and read as r10 (``runs/r18-final-tree/record.rst``); sign-off passes every check but the power goal and the record of the new power figure, which stand in ``signoff/pending``.
+r19 is one ``make signoff`` from a clean checkout of commit 616706c, with the locked files beside it (``runs/r19-release-1.1/record.rst``): the base repeats r15 and the final revision r18, figure for figure. The base is signed off (SIGNOFF PASS, and at ``--release``); the final revision passes every check but the power goal, which stands in ``signoff/pending``.

@@ -105,6 +105,16 @@ The loop is short of the target because its request registers are clocked about 
      - 36.7
      - 313.4 / 250.5 / 220.6
      - r18, local clock trees of BUFx6f on r16's placement
+   * - base
+     - routed, extracted, after the ECO
+     - 129.5
+     - 324.9 / 261.4 / 230.2
+     - r19, ``make signoff`` from a clean checkout of commit 616706c (release 1.1)
+   * - final
+     - routed, extracted, after the ECO
+     - 36.7
+     - 313.4 / 250.5 / 220.6
+     - r19, ``make signoff`` from a clean checkout of commit 616706c (release 1.1)
 
 Wire model
 ----------

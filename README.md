@@ -11,16 +11,31 @@ It is delivered as a base revision and a final revision that adds same-word coal
 ## Status
 
 Release 1.0 (commit 60c2812, run r15) signs off both revisions, as described below, and stays buildable from that commit.
-Release 1.1, which recovers power in the final revision, is not released: its clean-checkout `make signoff`, the release runs and the recorded `runs/signoff.csv` have not been run.
-The base is unchanged from release 1.0.
-On this commit the final revision (run r18, built from r16's placement outside a clean checkout) reads
+Release 1.1 recovers power in the final revision; its base is release 1.0's, unchanged.
+Release 1.1's flow is that of commit 616706c, built and signed off by one `NUM_CORES=8 make signoff SIGNOFF_ARGS=--record` on a fresh clone with an empty build folder and the specification's locked files beside it (run r19, 2 h 42 min; `runs/r19-release-1.1/record.rst`):
 
-    SIGNOFF FAIL vgu_final (not signed off): 28 passed; failed: goals, record; not applicable: antenna, rebuilt, levels, faults
+    [base] SIGNOFF PASS vgu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    [final] SIGNOFF FAIL vgu_final (not signed off): 28 passed; failed: record; open: goals; not applicable: antenna, rebuilt, levels, faults
+    COMPARE PASS: die, core, 1388 pin shapes, 16 SRAMs identical
 
-and both misses stand in `signoff/pending`, so the same run of this tree reads `SIGNOFF OPEN vgu_final (not signed off): 28 passed; open: goals, record` (run again on r18 with the pending list of this commit):
+with the own checks and check-clock passing on both revisions and the comparison's bad case failing with 4 differences.
+The final revision's `record` failed only because the pending row that listed the unrecorded power figure had nothing left under it once `--record` wrote the figure; commit 1b26405 carries r19's `runs/signoff.csv` (the base's rows unchanged) and removes that row.
+The release runs on r19's databases, with the files of commit 1b26405 (4 threads each):
 
-- `vgu_final:goals:cell_power_mw`: 30.9 mW of standard-cell power on the workload against the goal of at most 28.4 mW (85% of release 1.0's 33.4 mW), after three attempts (`runs/r17-power-trials/record.rst`, `runs/r18-final-tree/record.rst`). What stays is 9.5 mW of flops whose clocks and data the workload uses and 5.7 mW of switching on the wires that the data buffers drive (`runs/r16-power-breakdown/record.rst`).
-- `vgu_final:record:listed`: the new figure `cell_power_mw` is not in `runs/signoff.csv` until the release run records it.
+    signoff run signoff/vgu.toml --release        SIGNOFF PASS vgu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff run signoff/vgu_final.toml --release  SIGNOFF FAIL vgu_final (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
+
+So the base of release 1.1 is signed off, `lock` and `record` included.
+The final revision of release 1.1 is not signed off: a release run accepts nothing open, and its power goal is missed and listed.
+Every other check of the final revision passes at `--release`.
+Release 1.0's final revision (r15) stays the final revision that is signed off.
+
+The one row of `signoff/pending`:
+
+- `vgu_final:goals:cell_power_mw`: 30.9 mW of standard-cell power on the workload against the goal of at most 28.4 mW (85% of release 1.0's 33.4 mW), after three attempts (`runs/r17-power-trials/record.rst`, `runs/r18-final-tree/record.rst`). What stays is 9.5 mW of flops whose clocks and data the workload uses and 5.7 mW of switching on the wires that the data buffers drive (`runs/r16-power-breakdown/record.rst`, `runs/r19-release-1.1/record.rst`).
+
+r19's base repeats r15 figure for figure, and its final revision repeats r18 (built from r16's placement in the previous step) figure for figure; its placed database has r16's SHA-1.
+A second clean build, `NUM_CORES=8 make signoff` without `--record` on a fresh clone of commit 1b26405 (run r20), compares its figures with the recorded ones; its result is below under Release 1.1 once it has ended.
 
 What changed from release 1.0, in the final revision only (the base's stage keys keep their content):
 
@@ -28,9 +43,7 @@ What changed from release 1.0, in the final revision only (the base's stage keys
 - `signoff/vgu_final.toml` has the goal `cell_power_mw` (`power_mw - macro_power_mw`, at most 28.4).
 - The final revision's own sections of `flow/config.mk` count in its stage keys.
 - `make power-breakdown` sums sign-off's instance power by unit and cell class, and `make report-power` estimates a stage's power before routing.
-
-r18 ran check-clock and the own checks (all passing) but not `make compare-revisions`, because the base was not rebuilt beside it.
-`make final-views` built r18's hand-off views; every standalone SDC matches its mode SDC at every port (largest difference 0.001 ps), `make final-views-bad` fails as it must (2,540 port slacks off by 2 ps), and the integration notes carry its clock, port arrival and power figures.
+- `runs/signoff.csv` carries the final revision's new figures.
 
 Both revisions of release 1.0 are signed off from one command on a clean checkout: `NUM_CORES=8 make signoff SIGNOFF_ARGS=--record` on a fresh clone of commit 25ee9d0 with an empty build folder (run r15, 3 h 34 min, exit status 0; `runs/r15-clean-signoff/record.rst`) built the base and the final revision through the ECO stage and GDS and read:
 
@@ -57,7 +70,7 @@ Both revisions are signed off, and `lock` passes for both in this checkout (abov
 `make ci` passed on a fresh clone of 6942c19, the commit that first carried this section (6 passed, 0 failed, 4 threads, empty HOME, 12 minutes).
 `make ci` passed again on a fresh clone of fda96da, with release 1.1's changes so far (6 passed, 0 failed, 4 threads, empty HOME).
 
-| target | limit | base, r15 (= r14) | final revision, r15 (release 1.0) | final revision, r18 (release 1.1, not from a clean run) |
+| target | limit | base, r15 and r19 (releases 1.0 and 1.1) | final revision, r15 (release 1.0) | final revision, r19 (release 1.1, = r18) |
 |---|---|---|---|---|
 | core clock, setup at SS with 5% OCV | 909 ps, slack >= 0 | +22.1 ps | +5.0 ps | +6.2 ps |
 | hold at SS, TT and FF | slack >= 0 | +10.5 / +10.4 / +5.0 ps | +21.5 / +11.3 / +4.2 ps | +16.4 / +12.0 / +4.5 ps |
@@ -75,23 +88,24 @@ Both revisions are signed off, and `lock` passes for both in this checkout (abov
 | utilization (cells, taps and SRAMs over the core) | about 43% base, 46% final | 45.3% routed (43.2% from synthesis with scan) | 47.8% routed (45.1% from synthesis with scan) | 47.4% routed |
 | cells | planned 50,000 | 47,114 at synthesis, 52,144 routed | 51,500 at synthesis, 58,264 routed | 51,500 at synthesis, 58,371 routed |
 | 256-element gather with every lane on one word each cycle | recorded | 166 cycles (base RTL) | 72 cycles (bench `coalesce`, FIGURE lines) | 72 cycles |
-| power on the workload, `power_mw` (SRAMs: Liberty share and the limits' 3 mW a bank) | recorded | 130.3 mW (split not recorded in r15) | 132.6 mW (SRAMs 99.2 = 51.2 + 48.0, standard cells 33.4) | 130.2 mW (SRAMs 99.3 = 51.3 + 48.0, standard cells 30.9) |
+| power on the workload, `power_mw` (SRAMs: Liberty share and the limits' 3 mW a bank) | recorded | 130.3 mW (SRAMs 98.8 = 50.8 + 48.0, standard cells 31.5; split from r19) | 132.6 mW (SRAMs 99.2 = 51.2 + 48.0, standard cells 33.4) | 130.2 mW (SRAMs 99.3 = 51.3 + 48.0, standard cells 30.9) |
 | standard-cell power, `power_mw - macro_power_mw` | final <= 28.4 mW | not a target | 33.4 mW | 30.9 mW (open, `signoff/pending`) |
 
 Timing, slew, IR, DRC and power are sign-off's figures (power on the bench's workload at 1.1 GHz, TT corner); the clock figures come from `make check-clock` (every flop and SRAM clock pin, extracted SPEF), the loop, SLVT share and utilization from the layout figures, and the rates from the benches.
 The grant loop and the clock insertion of every run are followed in `runs/grant_loop.rst`, every run in `runs/README.rst`, and the ECO stage's attempts in `runs/eco-stage/record.rst`.
 
-Known weaknesses and open points (the two rows of `signoff/pending` above are the only sign-off misses; no own check misses):
+Known weaknesses and open points (the row of `signoff/pending` above is the only sign-off miss; no own check misses):
 
-- The final revision's margins are thin. In release 1.0 (r15) they were setup +5.0 ps at SS, the worst slew 319.8 ps against 320, hold +4.2 ps at FF, and its ECO stage closed only in the last of its three rounds (after round 2 the worst path read -3.0 ps; that path carries a 91 um net in lane 7's issue window that sizing cannot shorten, and round 3 closed it by a pin swap; the r15 record has the details). r18 reads +6.2 ps, 315.4 ps and +4.5 ps and closed in one round, but it keeps r15's placement, so the 91 um net is still there: it was not fixed at placement (none of r17's placement trials went forward). A change upstream of the ECO can tip any of these.
-- r18's hold at SS is +16.4 ps against r15's +21.5 ps; its worst hold, at FF, is better than r15's.
-- r17's trials ran on 4 threads and r18 on 8, from r16's placement; the release run builds the final revision from its floorplan on 8 threads, and its figures may differ from r18's.
-- Power and the static drop rest on the SRAM's typical-only Liberty and the limits' 3 mW a bank, so they are estimates; the base's power was recorded as a total only (130.3 mW in r15), and its split comes with the next clean run.
-- r15's base gave r14's figures, and r16 gave r15's final revision figure for figure from commit 60c2812; r18's final revision has been built once.
-- Hold inside the block is closed in the block alone, with +5.0 ps (base) and +4.2 ps (final) at FF. Timing the block flat inside a chip has not been run; such timing can read hold inside a block a few ps worse than the block alone, so the chip should time the block flat (`vgu.v` with `vgu.spef`) at FF.
-- The grant loop bound that the repairs run under (`flow/grant_loop.tcl`) counts the 27 ps setup uncertainty twice, so it is 27 ps stricter than its comment states.
+- The final revision of release 1.1 misses its power goal (30.9 mW against 28.4 in standard cells) and so fails its release run; release 1.0's final revision (r15) remains the signed-off final revision, and release 1.1's is 2.5 mW lower but not signed off. A fourth attempt was not run: what the breakdown leaves (flops, data buffers and their wires) needs an RTL or placement change and a full run of the final revision.
+- The final revision's margins are thin. In release 1.0 (r15) they were setup +5.0 ps at SS, the worst slew 319.8 ps against 320, hold +4.2 ps at FF, and its ECO stage closed only in the last of its three rounds (after round 2 the worst path read -3.0 ps; that path carries a 91 um net in lane 7's issue window that sizing cannot shorten, and round 3 closed it by a pin swap; the r15 record has the details). r18 and r19 read +6.2 ps, 315.4 ps and +4.5 ps and closed in one round, but they keep r15's placement, so the 91 um net is still there: it was not fixed at placement (none of r17's placement trials went forward). A change upstream of the ECO can tip any of these.
+- r18's and r19's hold at SS is +16.4 ps against r15's +21.5 ps, so that margin is given away; the worst hold, at FF, is better than r15's. The worst SS path is the port `scan_in[8]` into the scan input of `fill/bank_write_data[83]`, whose register is clocked 46.5 ps after the reference register that the port's delay counts from (the r19 record); no change was tried for it.
+- r17's trials ran on 4 threads, and their estimates at placement and at the tree step were not repeated on 8; r18 and the release run r19 ran on 8 and agree figure for figure.
+- Power and the static drop rest on the SRAM's typical-only Liberty and the limits' 3 mW a bank, so they are estimates; the base's split was first read in r19 (its total equals r15's 130.3 mW).
+- r15's and r19's bases gave r14's figures, r16 gave r15's final revision figure for figure from commit 60c2812, and r19 gave r18's final revision figure for figure.
+- Hold inside the block is closed in the block alone, with +5.0 ps (base) and +4.5 ps (final, release 1.1; +4.2 ps in release 1.0) at FF. Timing the block flat inside a chip has not been run; such timing can read hold inside a block a few ps worse than the block alone, so the chip should time the block flat (`vgu.v` with `vgu.spef`) at FF.
+- The grant loop bound that the repairs run under (`flow/grant_loop.tcl`) counts the 27 ps setup uncertainty twice, so it is 27 ps stricter than its comment states. Release 1.1 did not change it: the script is an input of the base's stages, whose keys must keep their content.
 - The balanced tree costs about three times the functional hold buffers of r11's tree (base r14 and r15: 3,192 after the tree, final r15: 3,266, r12: 1,032), because branches of different clock gates still differ by up to 30 ps.
-- Two messages of the tree step share the number FLW-0959; the clash is left until the tree step changes again, since any edit there reruns the tree.
+- Two messages of the tree step share the number FLW-0959; the clash is left until the tree step changes again, since any edit there reruns the tree of both revisions (release 1.1 changed only the final revision's settings).
 - The ECO stage's repair gives the nets that it changes no wire in its timing until the next round's extraction, and it only sizes and swaps, so it cannot mend a long wire; the base needed one round, the final revision of r15 all three.
 - Sustained rate: over long windows of back-to-back four-register gathers the unit averages 15.875 elements a cycle, not 16, because each change of gather loses about three cycles (a full-rate fill blocks reads of its own half, and a half is refilled only after the last grant of its gather). The peak figure of 16 holds over 64-cycle windows between changes.
 - Mutant 101 (the rejection tag reloaded while `seq_done_valid` is low) survives. It changes `seq_done_data` only while `seq_done_valid` is low, which the interface leaves undefined, and every report still carries the right tag and status (the argument is in the design review). Mutants 21 and 23, which change the order of service, are killed by the order-of-service tests.
