@@ -106,19 +106,19 @@ The figures below are the latest arrival and the spread over every flop and SRAM
      - shift
      - 325.5 / 260.3 / 227.1
      - 66.7 / 56.6 / 52.4
-   * - final, r18 (release 1.1 candidate)
+   * - final, r19 (release 1.1, as r18)
      - func
      - 313.4 / 250.5 / 220.6
      - 49.6 / 42.4 / 42.0
-   * - final, r18 (release 1.1 candidate)
+   * - final, r19 (release 1.1, as r18)
      - shift
      - 311.7 / 249.0 / 219.2
      - 49.6 / 42.4 / 42.0
 
-Both revisions meet both limits; the latest sink is a register (``fill/bank_write_data[267]`` in the base, ``g_lane[3].reorder/g_slot[1].data[27]`` in the final revision of r15, ``g_lane[5].reorder/g_slot[1].data[31]`` in r18, whose local trees are of BUFx6f), and the SRAMs are clocked ahead of the registers that feed them.
+Both revisions meet both limits; the latest sink is a register (``fill/bank_write_data[267]`` in the base, ``g_lane[3].reorder/g_slot[1].data[27]`` in the final revision of r15, ``g_lane[5].reorder/g_slot[1].data[31]`` in r18 and r19, whose local trees are of BUFx6f), and the SRAMs are clocked ahead of the registers that feed them.
 Both revisions have the AO22 clock mux, through which both clocks pass one stage, so shift mode runs about 2 ps ahead of func mode.
 (The final revision's earlier layout, r13, still had synthesis's AND2 and AO21 there and ran 13 ps behind in shift mode.)
-The Liberty model of each corner carries the block's insertion on ``clk`` as ``min_clock_tree_path`` and ``max_clock_tree_path``, and the chip's tree should balance the ``clk`` pin against its own sinks with those figures: 234.5 and 306.4 ps at SS, 185.6 and 247.1 ps at TT, 159.7 and 218.0 ps at FF in the base's models (r15, as r14), 235.5 and 308.6 ps, 186.2 and 247.5 ps, 160.0 and 216.4 ps in the final revision's of r15, and 238.8 and 295.5 ps, 188.9 and 236.7 ps, 162.4 and 208.9 ps in those of r18 (``make final-views``).
+The Liberty model of each corner carries the block's insertion on ``clk`` as ``min_clock_tree_path`` and ``max_clock_tree_path``, and the chip's tree should balance the ``clk`` pin against its own sinks with those figures: 234.5 and 306.4 ps at SS, 185.6 and 247.1 ps at TT, 159.7 and 218.0 ps at FF in the base's models (r15, as r14), 235.5 and 308.6 ps, 186.2 and 247.5 ps, 160.0 and 216.4 ps in the final revision's of r15, and 238.8 and 295.5 ps, 188.9 and 236.7 ps, 162.4 and 208.9 ps in those of release 1.1 (``make final-views`` on r19, the same figures as on r18).
 
 Port timing
 -----------
@@ -177,16 +177,16 @@ A port delay with ``-max`` counts from the late arrival and one with ``-min`` fr
      - 291.7 / 247.9
      - 233.9 / 198.9
      - 203.7 / 174.2
-   * - final r18, func (``clk``)
+   * - final r19 (release 1.1, as r18), func (``clk``)
      - 298.5 / 251.4
      - 236.8 / 201.8
      - 206.4 / 174.6
-   * - final r18, shift (``scan_clk``)
+   * - final r19 (release 1.1, as r18), shift (``scan_clk``)
      - 295.0 / 249.9
      - 235.6 / 199.8
      - 204.2 / 174.5
 
-``make final-views`` on r18 resolved the last two rows; its standalone SDCs match the mode SDCs at every port (largest difference 0.001 ps).
+``make final-views`` on r19 resolved the last two rows, to the same figures as on r18; its standalone SDCs match the mode SDCs at every port (largest difference 0.001 ps), and ``make final-views-bad`` fails as it must (2,540 of 2,640 port slacks off by 2 ps).
 
 Reset
 -----
@@ -333,7 +333,7 @@ What the chip must match
 * ``scan_in`` and ``scan_out`` wired to the chip's scan chains, and ``scan_clk`` run in shift mode only.
 * No chip routes or shapes on M1 to M9 inside the outline, and pins reached from outside it on M5 (north and south) and M4 (west).
 * The SDC and Liberty of the corner being timed, from the same revision and run as the netlist and SPEF.
-* Hold inside the block is closed in the block alone, with +5.0 ps (base) and +4.2 ps (final revision) of slack at FF in r15's sign-off. The Liberty models carry only the port arcs, so the chip should also time the block flat (``vgu.v`` with ``vgu.spef``) at FF once, with its own clock at ``clk``; that has not been run here.
+* Hold inside the block is closed in the block alone, with +5.0 ps (base) and +4.2 ps (final revision) of slack at FF in r15's sign-off, and +4.5 ps in release 1.1's final revision (r19). The Liberty models carry only the port arcs, so the chip should also time the block flat (``vgu.v`` with ``vgu.spef``) at FF once, with its own clock at ``clk``; that has not been run here.
 
 Rules for the lanes
 -------------------

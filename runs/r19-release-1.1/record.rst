@@ -182,6 +182,13 @@ Sign-off's ``power`` check on the bench's workload (``+test=workload``, 1.1 GHz,
 The classes' figures include the instances' share of their output nets' switching; the data buffers' figures include the SRAM input buffers (1.72 mW in the base and 1.85 mW in the final revision, in the SRAM unit's row of the breakdown).
 The final revision draws 0.6 mW more than the base in standard cells with 6,200 more cells; its BUFx6f local trees give it 2.2 mW less in the clock buffers.
 
+Views
+-----
+
+``NUM_CORES=4 make final-views`` and ``make final-views-bad`` in the clone, on r19's final revision: every standalone SDC matches its mode SDC at every port, mode and corner (2,640 port slacks each, largest difference 0.001 ps), and the bad case fails with 2,540 of 2,640 port slacks off by 2 ps.
+The Liberty models' insertion on ``clk`` (min and max clock tree path) is 238.8 and 295.5 ps at SS, 188.9 and 236.7 ps at TT, 162.4 and 208.9 ps at FF, and the reference arrivals are func 298.5 / 251.4, 236.8 / 201.8, 206.4 / 174.6 ps and shift 295.0 / 249.9, 235.6 / 199.8, 204.2 / 174.5 ps (late / early at SS, TT, FF): r18's figures.
+The base's views were not rebuilt.
+
 What this run shows and what it does not
 ----------------------------------------
 
@@ -189,3 +196,5 @@ What this run shows and what it does not
 * The final revision's power goal is missed: 30.9 mW against 28.4. Its release run fails on that goal alone.
 * The base and final revision pass every other check, the own checks, check-clock and the revision compare.
 * r19 did not run ``make signoff`` on commit 1b26405 itself; that is r20 (``runs/README.rst``).
+
+``final_floorplan.png`` in this folder is r19's routed final revision in the units' colours (``make final-placement-map MAP_DB=build/final/vgu/results/6_final.odb``, run in the clone): the floorplan, SRAM rows and clock trunk of the base, as ``make compare-revisions`` requires.

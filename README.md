@@ -34,6 +34,7 @@ The one row of `signoff/pending`:
 
 - `vgu_final:goals:cell_power_mw`: 30.9 mW of standard-cell power on the workload against the goal of at most 28.4 mW (85% of release 1.0's 33.4 mW), after three attempts (`runs/r17-power-trials/record.rst`, `runs/r18-final-tree/record.rst`). What stays is 9.5 mW of flops whose clocks and data the workload uses and 5.7 mW of switching on the wires that the data buffers drive (`runs/r16-power-breakdown/record.rst`, `runs/r19-release-1.1/record.rst`).
 
+`make final-views` and `make final-views-bad`, run in the clone on r19, built the final revision's hand-off views (every standalone SDC matches its mode SDC at every port, largest difference 0.001 ps; the bad case fails with 2,540 port slacks off by 2 ps), and the integration notes carry their clock, port arrival and power figures. The base's views were not rebuilt: its databases give r15's figures, and r15's views stand.
 r19's base repeats r15 figure for figure, and its final revision repeats r18 (built from r16's placement in the previous step) figure for figure; its placed database has r16's SHA-1.
 A second clean build, `NUM_CORES=8 make signoff` without `--record` on a fresh clone of commit 1b26405 (run r20), compares its figures with the recorded ones; its result is below under Release 1.1 once it has ended.
 
