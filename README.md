@@ -46,6 +46,8 @@ What changed from release 1.0, in the final revision only (the base's stage keys
 - `make power-breakdown` sums sign-off's instance power by unit and cell class, and `make report-power` estimates a stage's power before routing.
 - `runs/signoff.csv` carries the final revision's new figures.
 
+`make ci` passed on a fresh clone of 17847c1, which carries release 1.1's records (6 passed, 0 failed, 4 threads, empty HOME).
+
 Both revisions of release 1.0 are signed off from one command on a clean checkout: `NUM_CORES=8 make signoff SIGNOFF_ARGS=--record` on a fresh clone of commit 25ee9d0 with an empty build folder (run r15, 3 h 34 min, exit status 0; `runs/r15-clean-signoff/record.rst`) built the base and the final revision through the ECO stage and GDS and read:
 
     [base] SIGNOFF PASS vgu: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
