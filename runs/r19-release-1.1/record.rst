@@ -195,6 +195,22 @@ What this run shows and what it does not
 * It shows that commit 616706c builds both revisions with no hand step, that the base repeats r15 and that the final revision repeats r18, at 8 threads.
 * The final revision's power goal is missed: 30.9 mW against 28.4. Its release run fails on that goal alone.
 * The base and final revision pass every other check, the own checks, check-clock and the revision compare.
-* r19 did not run ``make signoff`` on commit 1b26405 itself; that is r20 (``runs/README.rst``).
+* r19 did not run ``make signoff`` on commit 1b26405 itself; that is r20, below.
+
+r20: the clean build of commit 1b26405
+--------------------------------------
+
+``NUM_CORES=8 make signoff`` (without ``--record``, so that ``record`` compares with ``runs/signoff.csv``) on a fresh clone of commit 1b26405 with an empty build folder and the locked files beside it ran from 22:05:36 to 00:43:28 UTC (2 h 38 min, peak resident memory 16.0 GB, beside r19's release runs, views and a ``make ci``) and exited with status 0::
+
+   [base] SIGNOFF PASS vgu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   [base] own checks passed
+   [base] clock check passed
+   [final] SIGNOFF OPEN vgu_final (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
+   [final] own checks passed
+   [final] clock check passed
+   COMPARE PASS: die, core, 1388 pin shapes, 16 SRAMs identical
+   COMPARE FAIL: 4 differences        (the bad case)
+
+``lock`` (3 of 3 and 2 of 2 items) and ``record`` (17 of 17 and 22 of 22 figures) pass for both revisions, so every recorded figure repeated; the only open item is the power goal of ``signoff/pending``.
 
 ``final_floorplan.png`` in this folder is r19's routed final revision in the units' colours (``make final-placement-map MAP_DB=build/final/vgu/results/6_final.odb``, run in the clone): the floorplan, SRAM rows and clock trunk of the base, as ``make compare-revisions`` requires.

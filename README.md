@@ -36,7 +36,14 @@ The one row of `signoff/pending`:
 
 `make final-views` and `make final-views-bad`, run in the clone on r19, built the final revision's hand-off views (every standalone SDC matches its mode SDC at every port, largest difference 0.001 ps; the bad case fails with 2,540 port slacks off by 2 ps), and the integration notes carry their clock, port arrival and power figures. The base's views were not rebuilt: its databases give r15's figures, and r15's views stand.
 r19's base repeats r15 figure for figure, and its final revision repeats r18 (built from r16's placement in the previous step) figure for figure; its placed database has r16's SHA-1.
-A second clean build, `NUM_CORES=8 make signoff` without `--record` on a fresh clone of commit 1b26405 (run r20), compares its figures with the recorded ones; its result is below under Release 1.1 once it has ended.
+A second clean build, `NUM_CORES=8 make signoff` without `--record` on a fresh clone of commit 1b26405 with the locked files beside it (run r20, 2 h 38 min, exit status 0), compared its figures with the recorded ones and read:
+
+    [base] SIGNOFF PASS vgu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    [final] SIGNOFF OPEN vgu_final (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
+    COMPARE PASS: die, core, 1388 pin shapes, 16 SRAMs identical
+
+with `lock` and `record` passing for both, the own checks and check-clock passing on both, the comparison's bad case failing with 4 differences, and every sign-off figure equal to r19's.
+Release 1.1 is the commit that carries this paragraph; its flow and records are those of commit 1b26405, and the later commits change only docs and run records.
 
 What changed from release 1.0, in the final revision only (the base's stage keys keep their content):
 
