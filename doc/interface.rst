@@ -208,7 +208,8 @@ A GATHER packet outside this range is rejected with status 2 and starts nothing.
 
 Gathers are numbered in the order in which they are accepted.
 At most four gathers can be accepted and not complete.
-``seq_ready`` is low in the cycle after each accepted packet, while four gathers are outstanding, and while a rejection is waiting to be reported, whatever the next packet is.
+``seq_ready`` is low in the cycle after each accepted packet, while four gathers are outstanding, and while a rejection is waiting to be reported, whatever the next packet is, and high in every other cycle outside reset.
+A rejection stops blocking at the edge at which its report is presented, and a gather stops counting as outstanding at the edge after its report is presented.
 The channel therefore takes at most one packet every two cycles.
 
 Reports
@@ -229,6 +230,8 @@ There is no back-pressure, so the sequencer must take a report in any cycle.
 
 A gather is complete when its whole source has been written into the buffer and every lane has delivered its last result of it.
 Completions are reported in the order in which the gathers were accepted, one a cycle at most.
+A completion is reported at the latest of three edges after the gather's last result is taken, one edge after its last source row is written, and two edges after the previous completion report.
+A rejection is reported two edges after its packet is taken, or one edge later when a completion is reported at that edge.
 A rejection is reported before the completion of any gather accepted after the rejected packet.
 Its order against completions of gathers accepted before it is free.
 
@@ -258,6 +261,7 @@ Its share of a gather is
 with integer division.
 For example SEW 8, R = 1 and ``C`` = 100 give shares of 32, 32, 32, 4, 0, 0, 0 and 0.
 A lane with a share of 0 sends nothing for that gather.
+After gathers in which a lane has no share, the edge at which it decodes its next index is free; the bound of the order of service holds.
 The unit counts each lane's indices against its share and so assigns every index to its gather.
 A lane sends the indices of successive gathers back to back, in acceptance order.
 The unit may accept indices of a gather whose GATHER packet has not arrived yet; they wait inside the unit.
@@ -301,17 +305,20 @@ After reset lane 0 comes first at every bank.
 A source row owns all eight banks of its half in the cycle in which it is written, so no read is served there in that cycle and the round-robin position stays where it was.
 
 A lane requests one bank a cycle, for one of its waiting indices (accepted, with its row written, and not yet served).
+The request presented in the cycle after edge ``E`` counts a row as written when it was written at edge ``E - 2`` or earlier for an index decoded at ``E``, and at edge ``E - 3`` or earlier for an index decoded before ``E``.
 It requests:
 
 * after a grant, or after a cycle without a request, its oldest waiting index,
 * after a lost request, its next younger waiting index, where an index decoded at that edge counts as the youngest, or its oldest waiting index when none is younger, or the same index again when no other waits,
-* while its window is full (``REORDER_DEPTH`` indices between decode and the result register), only its oldest index not yet served.
+* while its window was full in the cycle before (``REORDER_DEPTH`` indices between decode and the result register), only its oldest index not yet served.
+
+An index that waits in the index register for a slot is decoded at the edge after a slot frees.
 
 After a lost request the younger indices of a lane can therefore go ahead of the one that lost, which keeps the lane busy on other banks.
 The index that lost is then not requested in every cycle, and round-robin alone does not bound its wait.
-The full window ends that, since the lane then requests nothing but its oldest index.
+The full window ends that, since from the cycle after its window is full the lane requests nothing but its oldest index.
 
-An index is requested in every cycle once it is the oldest unserved index of a full window, or the only index of its lane without a result.
+An index is requested in every cycle from the cycle after it is the oldest unserved index of a full window, or once it is the only index of its lane without a result.
 From then on, with ``k`` lanes (its own included) requesting its bank, it is served after at most ``k - 1`` grants of that bank to other lanes, because a lane that has been served comes after it in the round robin.
 In every such cycle the bank either grants or writes a row, so the index is served within ``k + w`` cycles of its first such request, where ``w`` is the number of rows written into its half meanwhile.
 Until it is served, only its own gather writes that half, so ``w`` is at most the rows of that gather still to come in the half.
@@ -353,9 +360,9 @@ Timing
 
 These figures hold with ``REORDER_DEPTH`` at 4 or more.
 
-* Latency: an index transferred at edge ``t`` whose element is already written, and which meets no other request on its bank, gives a result that is presented from edge ``t + 4`` and can be transferred at edge ``t + 5`` at the earliest. No result, an out-of-range one included, is presented earlier than that.
-* Peak rate: eight source elements are accepted and eight results delivered in every cycle, once gathers overlap (the source of one is written while another is read).
-* A gather of 256 elements (SEW 8, R = 1, ``C`` = 256) with conflict-free indices delivers its last result within 80 cycles of its first source write, when the lanes write, send indices and take results at full rate.
+* Latency: an index transferred at edge ``t`` whose element was written at edge ``t - 1`` or earlier, and which meets no other request on its bank, gives a result that is presented from edge ``t + 4`` and can be transferred at edge ``t + 5`` at the earliest. No result, an out-of-range one included, is presented earlier than that.
+* Peak rate: 16 elements a cycle (eight source elements accepted and eight results delivered in every cycle) over 64 consecutive cycles of overlapped gathers (the source of one is written while another is read). Each change of gather loses about three cycles, so the sustained rate is lower.
+* A gather of 256 elements (SEW 8, R = 1, ``C`` = 256) with conflict-free indices delivers its last result within 80 cycles of its first source write, when the lanes write, send indices and take results at full rate, with its GATHER packet accepted no later than its first source write.
 * ``lane_index_ready`` stays high for a lane that takes its results at full rate and whose indices meet no collisions and find their rows written.
 
 Reset

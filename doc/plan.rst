@@ -164,9 +164,11 @@ The read crossbar between the macros and the result registers has no register of
 Reorder depth
 ~~~~~~~~~~~~~
 
-A reorder slot is committed when its index is transferred and is free again when its result moves into the result register, four edges later.
-``lane_index_ready`` is a register, so it can only count frees that happen at the next edge.
-Four slots are therefore the least that let a lane accept an index in every cycle, and a depth of 2 gives two grants every three cycles (83 cycles for the 256-element gather).
+A reorder slot is taken when its index is decoded, at the edge after the index is transferred, and is free again when its result moves into the result register, three edges after the decode.
+The decode is a register, so a slot that frees at an edge serves only the decode of the edge after.
+Four slots are therefore the least that let a lane decode an index in every cycle.
+A depth of 3 gives three grants every four cycles and a depth of 2 one grant every two cycles (82 and 102 cycles for the 256-element gather; the depth trial in the runs).
+``lane_index_ready`` stays high while the index register is empty, whatever the window holds, so a lane holds up to ``REORDER_DEPTH + 1`` accepted indices without a result presented (seven at depth 6), as the interface's bound counts.
 The customer accepts depths from 2 to 8.
 The sustained rate under bank collisions rises with the depth, because a lane whose oldest request lost can present a younger one.
 

@@ -305,3 +305,4 @@ r17's trials stopped at the stage that they changed; its row is the BUFx6f trial
 r18 was routed from r16's placement and read as r10 (``runs/r18-final-tree/record.rst``); sign-off passes every check but the power goal and the record of the new power figure, which stand in ``signoff/pending``.
 r19 is one ``make signoff`` from a clean checkout of commit 616706c, with the locked files beside it (``runs/r19-release-1.1/record.rst``): the base repeats r15 and the final revision r18, figure for figure. The base is signed off (SIGNOFF PASS, and at ``--release``); the final revision passes every check but the power goal, which stands in ``signoff/pending``.
 r20 is the same command on a fresh clone of commit 1b26405 without ``--record``; both revisions repeat r19 (``record`` passes), and it reads SIGNOFF PASS for the base and SIGNOFF OPEN, the power goal alone, for the final revision (the r19 record).
+The depth trial (``runs/depth-trial/record.rst``) is no layout run: the bench's workload test at reorder depths 2 to 8 in copies of the RTL and model.

@@ -97,7 +97,7 @@ Both revisions are signed off, and `lock` passes for both in this checkout (abov
 | SLVT share of cells | <= 25% | 4.55% | 5.69% | 5.71% |
 | utilization (cells, taps and SRAMs over the core) | about 43% base, 46% final | 45.3% routed (43.2% from synthesis with scan) | 47.8% routed (45.1% from synthesis with scan) | 47.4% routed |
 | cells | planned 50,000 | 47,114 at synthesis, 52,144 routed | 51,500 at synthesis, 58,264 routed | 51,500 at synthesis, 58,371 routed |
-| 256-element gather with every lane on one word each cycle | recorded | 166 cycles (base RTL) | 72 cycles (bench `coalesce`, FIGURE lines) | 72 cycles |
+| 256-element gather with every lane on one word each cycle (the n-th index of every lane at element (97 n + 13) mod 256) | recorded | 166 cycles (base RTL) | 72 cycles (bench `coalesce`, FIGURE lines) | 72 cycles |
 | power on the workload, `power_mw` (SRAMs: Liberty share and the limits' 3 mW a bank) | recorded | 130.3 mW (SRAMs 98.8 = 50.8 + 48.0, standard cells 31.5; split from r19) | 132.6 mW (SRAMs 99.2 = 51.2 + 48.0, standard cells 33.4) | 130.2 mW (SRAMs 99.3 = 51.3 + 48.0, standard cells 30.9) |
 | standard-cell power, `power_mw - macro_power_mw` | final <= 28.4 mW | not a target | 33.4 mW | 30.9 mW (open, `signoff/pending`) |
 
@@ -117,7 +117,7 @@ Known weaknesses and open points (the row of `signoff/pending` above is the only
 - The balanced tree costs about three times the functional hold buffers of r11's tree (base r14 and r15: 3,192 after the tree, final r15: 3,266, r12: 1,032), because branches of different clock gates still differ by up to 30 ps.
 - Two messages of the tree step share the number FLW-0959; the clash is left until the tree step changes again, since any edit there reruns the tree of both revisions (release 1.1 changed only the final revision's settings).
 - The ECO stage's repair gives the nets that it changes no wire in its timing until the next round's extraction, and it only sizes and swaps, so it cannot mend a long wire; the base needed one round, the final revision of r15 all three.
-- Sustained rate: over long windows of back-to-back four-register gathers the unit averages 15.875 elements a cycle, not 16, because each change of gather loses about three cycles (a full-rate fill blocks reads of its own half, and a half is refilled only after the last grant of its gather). The peak figure of 16 holds over 64-cycle windows between changes.
+- Sustained rate: over long windows of back-to-back four-register gathers the unit averages 15.875 elements a cycle at `REORDER_DEPTH` 6 (the bench's workload test over 1,024 cycles, in sign-off's bench run; `scripts/depth_trial.sh` gives 15.875 at 8 and 15.812 at 4, `runs/depth-trial`), not 16, because each change of gather loses about three cycles (a full-rate fill blocks reads of its own half, and a half is refilled only after the last grant of its gather). The peak figure of 16 holds over 64-cycle windows between changes.
 - Mutant 101 (the rejection tag reloaded while `seq_done_valid` is low) survives. It changes `seq_done_data` only while `seq_done_valid` is low, which the interface leaves undefined, and every report still carries the right tag and status (the argument is in the design review). Mutants 21 and 23, which change the order of service, are killed by the order-of-service tests.
 - The final revision adds 9.0% of cell area at synthesis (+572 um2), over the 8% that the outline allowed for; its utilization on the outline's basis is 45.1%, within the 46% target.
 - The sequencer channel takes at most one packet every two cycles, as the interface states, so that packets are decoded from their port register.
@@ -153,6 +153,7 @@ Other targets:
 | `make power-breakdown`, `make report-power` | sign-off's instance power (`power/instances.tsv` of the last sign-off run) summed by unit and cell class on `6_final.odb`, and an estimate for a stage before routing (`POWER_DB`) with the workload activity of a sign-off run, to compare layouts |
 | `make views`, `make final-views` | the hand-off views of each revision into `build/views/base` and `build/views/final`: GDS, LEF abstract, netlists, SPEF, a standalone SDC for each mode and corner (port budgets resolved to numbers, checked against the mode SDCs, `views-bad` fails), and a Liberty model for each corner |
 | `make report-route`, `routed-map` | routed timing at each corner with the grant loop, and the routed picture |
+| `scripts/depth_trial.sh WORK DEPTH...` | the bench's workload test at other reorder depths, in copies of the RTL, model and bench under `WORK` (`runs/depth-trial`) |
 | `make model` | the Murphi models of the buffer protocol (outside CI; `make model-negative` shows each failing on a broken variant) |
 
 Set `NUM_CORES` to pin the thread count (default 8).
