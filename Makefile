@@ -41,7 +41,7 @@ run = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
 THREADS_LOCK := $(CURDIR)/build/threads.lock
 locked = mkdir -p $(dir $(THREADS_LOCK)) && flock $(THREADS_LOCK) env
 
-.PHONY: ci move-macro all synth floorplan global-place place ci-place check-floorplan report-place placement-map run-tcl outline clean FORCE
+.PHONY: ci move-macro all synth floorplan global-place place ci-place ci-place-bad check-floorplan report-place placement-map run-tcl outline clean FORCE
 .PHONY: cts grt route eco final gds check-clock check-clock-bad report-route clock-map routed-map signoff
 .PHONY: final-source compare-revisions compare-revisions-bad signoff-revision power-breakdown report-power
 all: place
@@ -170,6 +170,20 @@ ci-place: $(STAMPS)/global_place.done
 	$(call run,flow/check_place.tcl,3_9_check_place_func) VGU_CHECK_MODE=func
 	$(call run,flow/check_place.tcl,3_9_check_place_shift) VGU_CHECK_MODE=shift
 	$(call run,flow/check_place.tcl,3_9_check_place_flow) VGU_CHECK_MODE=flow
+
+# The placement check must reject the shift SDC with scan_en held at the port, where the clock gates
+# pass no clock edge and the registers behind them are left with unconstrained endpoints.
+CI_PLACE_BAD_SDC = $(BUILD_DIR)/cases/vgu_shift_port_held.sdc
+ci-place-bad: $(STAMPS)/global_place.done
+	mkdir -p $(BUILD_DIR)/cases
+	sed 's/^set_case_analysis 1 \[get_pins .*"lib_pin_name == SE"\]$$/set_case_analysis 1 [get_ports scan_en]/' \
+	  constraints/vgu_shift.sdc > $(CI_PLACE_BAD_SDC)
+	grep -q '^set_case_analysis 1 \[get_ports scan_en\]$$' $(CI_PLACE_BAD_SDC)
+	@if $(call run,flow/check_place.tcl,3_9_check_place_shift_case) VGU_CHECK_MODE=shift \
+	  VGU_CHECK_SDC=$(CI_PLACE_BAD_SDC) > $(BUILD_DIR)/ci_place_bad.log 2>&1; then \
+	  cat $(BUILD_DIR)/ci_place_bad.log; echo "the placement check passed a bad input"; exit 1; fi
+	@grep -E '^FAIL: unconstrained endpoints in the shift mode' $(BUILD_DIR)/ci_place_bad.log
+	@echo "placement check rejected scan_en held at the port"
 
 # These read whatever placed database is there, or the one named by VGU_CHECK_DB and VGU_REPORT_DB.
 check-floorplan:

@@ -141,7 +141,7 @@ The chip's registers at the far end of these ports must therefore see the clock 
    * - ``scan_in``, ``scan_out`` in func mode
      - 273
      - 273
-   * - every data port in shift mode
+   * - every data port and ``scan_en`` in shift mode
      - 3,000
      - 3,000
 
@@ -202,6 +202,9 @@ Scan
 
 Full mux-D scan runs in 16 chains from ``scan_in[c]`` to ``scan_out[c]``, balanced within one flop (7,826 scan flops in the base, chains of 489 and 490; 7,946 in the final revision, chains of 496 and 497).
 Shift mode holds ``scan_mode``, ``scan_en`` and ``rst_n`` high and clocks every flop from ``scan_clk``.
+The shift SDCs hold ``scan_en`` at the SE pin of every scan flop (``SDF*`` cells) rather than at the port, because the port also drives the test enable of every clock gate, and a timer passes no clock through a gate whose test enable is held constant; the registers behind the gates would then have no clock in shift mode.
+The gates' test enable is timed from the port with the shift budget of the other inputs.
+A chip that holds shift mode in its own constraints should do the same.
 The SRAMs are not scanned.
 
 The flow stitches the chains by placement after global placement and stitches them again once the clock tree is built, so that the flops of one clock net follow each other in a chain (``flow/scan_stitch.tcl``).

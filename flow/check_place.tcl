@@ -7,10 +7,17 @@ set report_dir $::env(REPORTS_DIR)
 set failures {}
 
 # CONSTRAINTS
-# One mode a session, as the SDCs hold each other's case analysis.
-set sdc_log $report_dir/3_9_check_$mode.sdc.log
+# One mode a session, as the SDCs hold each other's case analysis. VGU_CHECK_SDC names another SDC
+# for the mode, a bad case that the check must reject.
+set sdc $::env(VGU_ROOT)/constraints/vgu_$mode.sdc
+set stem $report_dir/3_9_check_$mode
+if {[info exists ::env(VGU_CHECK_SDC)] && $::env(VGU_CHECK_SDC) ne ""} {
+  set sdc $::env(VGU_CHECK_SDC)
+  append stem _case
+}
+set sdc_log $stem.sdc.log
 sta::redirect_file_begin $sdc_log
-read_sdc $::env(VGU_ROOT)/constraints/vgu_$mode.sdc
+read_sdc $sdc
 sta::redirect_file_end
 set channel [open $sdc_log]
 set warnings [regexp -all -inline -line {^.*(?:WARNING|ERROR).*$} [read $channel]]
@@ -22,15 +29,13 @@ if {[llength $warnings]} {
   lappend failures "[llength $warnings] warnings while reading the $mode SDC"
 }
 
-set setup_log $report_dir/3_9_check_$mode.setup.log
+set setup_log $stem.setup.log
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $setup_log
 set channel [open $setup_log]
 set text [read $channel]
 close $channel
 puts $text
-# In shift mode OpenSTA stops the clock at a gate whose SE is held high, so the gated registers are
-# left to the functional and flow sessions.
-if {$mode ne "shift" && [regexp {unconstrained endpoint} $text]} {
+if {[regexp {unconstrained endpoint} $text]} {
   lappend failures "unconstrained endpoints in the $mode mode"
 }
 if {[regexp {combinational loop} $text]} {

@@ -19,12 +19,6 @@ set ::clock_tree_built 1
 set sdc $::env(VGU_ROOT)/constraints/vgu_$mode.sdc
 read_sdc $sdc
 set clock [dict get {func clk shift scan_clk} $mode]
-# In shift mode scan_en is held at 1, and OpenSTA then passes no edge through the clock gates,
-# whose test enable it drives. The gates are open in shift, so the case is lifted here to trace the
-# clock to the gated registers.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
 set_propagated_clock [all_clocks]
 
 # PARASITICS

@@ -24,6 +24,7 @@ step() {
 step "function sign-off (lock, design, bench, coverage, mutants)" \
   signoff run signoff/vgu.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci-function
 step "flow through global placement" make ci-place NUM_CORES="$jobs"
+step "placement check rejects scan_en held at the port" make ci-place-bad NUM_CORES="$jobs"
 step "detailed placement" make place NUM_CORES="$jobs"
 step "floorplan and scan targets" make check-floorplan VGU_CHECK_DB="$PWD/$results/3_place.odb"
 step "floorplan check rejects a moved macro" bash -c "

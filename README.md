@@ -133,7 +133,7 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs `signoff run signoff/vgu.toml --only lock,design,bench,coverage,mutants`, the flow through global and detailed placement with its constraint and supply checks, the floorplan and scan check on the placed database together with a copy that has one SRAM moved (which must fail), and `signoff run --early` on the placed database.
+It runs `signoff run signoff/vgu.toml --only lock,design,bench,coverage,mutants`, the flow through global and detailed placement with its constraint and supply checks (an unconstrained endpoint fails in every mode, and a shift SDC that holds `scan_en` at the port must fail), the floorplan and scan check on the placed database together with a copy that has one SRAM moved (which must fail), and `signoff run --early` on the placed database.
 It ends with a line `N passed, N failed`.
 
 Other targets:
@@ -145,7 +145,8 @@ Other targets:
 | `make report-place` | placed timing and the grant loop's slack |
 | `make placement-map` | the placement picture |
 | `make cts`, `grt`, `route`, `eco`, `gds` | clock tree, global and detailed routing, the ECO on the routed database (`SKIP_ECO=1` passes the routed database on), the final stage and GDS |
-| `make check-clock` | insertion delay, skew and clock slew at every corner and mode |
+| `make ci-place`, `ci-place-bad` | the constraint checks on the global placement in each mode's SDC and the flow's (unconstrained endpoints, unmatched constraints, loops; macros and supplies), and the shift SDC with `scan_en` held at the port, which must fail |
+| `make check-clock` | insertion delay, skew and clock slew at every corner and mode, at every flop and SRAM clock pin |
 | `make own-checks` | scan shift through every chain, four-state reset simulation, layout figures |
 | `make signoff` | the base to its floorplan, then both revisions side by side through the ECO stage and GDS (a lock keeps one multi-threaded stage at a time), each with `signoff run` (`signoff/vgu.toml`, `signoff/vgu_final.toml`), the own checks and the clock check on `6_final.odb`, then `make compare-revisions` and its bad case (3 h 34 min from a clean checkout on 8 threads, run r15, with detailed routing at 13.4 GB; outside CI); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make final-source`, `make final-TARGET` | the final revision: the base's RTL, model and testbench with `eco/*.patch` applied under `build/final/src`, and any target of this table run for it into `build/final/vgu`, starting from the base's floorplan database |
