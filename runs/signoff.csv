@@ -12,7 +12,7 @@ vgu,period_ns,0.909
 vgu,power_mw,130.33
 vgu,setup_slack_ns,0.022101
 vgu,synth_cells,47114
-vgu,timed_endpoints,35171
+vgu,timed_endpoints,35373
 vgu,wire_length_um,595917
 vgu_final,bench_distinct_words_results_per_cycle,6.931
 vgu_final,bench_gather256_cycles,72
@@ -32,5 +32,5 @@ vgu_final,period_ns,0.909
 vgu_final,power_mw,130.158
 vgu_final,setup_slack_ns,0.006171
 vgu_final,synth_cells,51500
-vgu_final,timed_endpoints,35645
+vgu_final,timed_endpoints,35844
 vgu_final,wire_length_um,658349
