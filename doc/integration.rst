@@ -90,35 +90,35 @@ The figures below are the latest arrival and the spread over every flop and SRAM
      - mode
      - insertion SS / TT / FF (ps)
      - skew SS / TT / FF (ps)
-   * - base, r15 (as r14)
+   * - base, r21 (release 1.2, as r15)
      - func
      - 324.9 / 261.4 / 230.2
      - 65.2 / 56.5 / 54.3
-   * - base, r15 (as r14)
+   * - base, r21 (release 1.2, as r15)
      - shift
      - 323.2 / 259.9 / 228.8
      - 65.2 / 56.5 / 54.3
-   * - final, r15
+   * - final, r15 (release 1.0)
      - func
      - 327.2 / 261.8 / 228.5
      - 66.7 / 56.6 / 52.4
-   * - final, r15
+   * - final, r15 (release 1.0)
      - shift
      - 325.5 / 260.3 / 227.1
      - 66.7 / 56.6 / 52.4
-   * - final, r19 (release 1.1, as r18)
+   * - final, r21 (release 1.2, as r19)
      - func
      - 313.4 / 250.5 / 220.6
      - 49.6 / 42.4 / 42.0
-   * - final, r19 (release 1.1, as r18)
+   * - final, r21 (release 1.2, as r19)
      - shift
      - 311.7 / 249.0 / 219.2
      - 49.6 / 42.4 / 42.0
 
-Both revisions meet both limits; the latest sink is a register (``fill/bank_write_data[267]`` in the base, ``g_lane[3].reorder/g_slot[1].data[27]`` in the final revision of r15, ``g_lane[5].reorder/g_slot[1].data[31]`` in r18 and r19, whose local trees are of BUFx6f), and the SRAMs are clocked ahead of the registers that feed them.
+Both revisions meet both limits; the latest sink is a register (``fill/bank_write_data[267]`` in the base, ``g_lane[3].reorder/g_slot[1].data[27]`` in the final revision of r15, ``g_lane[5].reorder/g_slot[1].data[31]`` in r19 and r21, whose local trees are of BUFx6f), and the SRAMs are clocked ahead of the registers that feed them.
 Both revisions have the AO22 clock mux, through which both clocks pass one stage, so shift mode runs about 2 ps ahead of func mode.
 (The final revision's earlier layout, r13, still had synthesis's AND2 and AO21 there and ran 13 ps behind in shift mode.)
-The Liberty model of each corner carries the block's insertion on ``clk`` as ``min_clock_tree_path`` and ``max_clock_tree_path``, and the chip's tree should balance the ``clk`` pin against its own sinks with those figures: 234.5 and 306.4 ps at SS, 185.6 and 247.1 ps at TT, 159.7 and 218.0 ps at FF in the base's models (r15, as r14), 235.5 and 308.6 ps, 186.2 and 247.5 ps, 160.0 and 216.4 ps in the final revision's of r15, and 238.8 and 295.5 ps, 188.9 and 236.7 ps, 162.4 and 208.9 ps in those of release 1.1 (``make final-views`` on r19, the same figures as on r18).
+The Liberty model of each corner carries the block's insertion on ``clk`` as ``min_clock_tree_path`` and ``max_clock_tree_path``, and the chip's tree should balance the ``clk`` pin against its own sinks with those figures: 234.5 and 306.4 ps at SS, 185.6 and 247.1 ps at TT, 159.7 and 218.0 ps at FF in the base's models (``make views`` on r21, as on r15), 235.5 and 308.6 ps, 186.2 and 247.5 ps, 160.0 and 216.4 ps in the final revision's of r15 (release 1.0), and 238.8 and 295.5 ps, 188.9 and 236.7 ps, 162.4 and 208.9 ps in those of release 1.2 (``make final-views`` on r21, as on r19).
 
 Port timing
 -----------
@@ -151,7 +151,8 @@ Clock uncertainty is 27 ps for setup and 8 ps for hold, with 5% on-chip variatio
 Every input except ``lane_result_ready`` goes straight into a register, and every output comes from one.
 ``lane_result_ready`` also enables the lane's result register, so it has about 470 ps inside the block.
 
-``make views`` and ``make final-views`` resolved the mean arrival at each corner to these figures on r15 (the base's figures are r14's to the femtosecond: its standalone SDCs are r14's but for the comment lines).
+``make views`` and ``make final-views`` resolved the mean arrival at each corner to these figures, on r21 for release 1.2 and on r15b for release 1.0's final revision.
+In shift mode the mean now takes in the registers behind the clock gates, which release 1.0's and 1.1's shift SDCs left without a clock, so the shift rows of r21 and r15b differ from those of r15 and r19 by up to 3.3 ps; the functional rows repeat r15's and r19's.
 A port delay with ``-max`` counts from the late arrival and one with ``-min`` from the early arrival.
 
 .. list-table::
@@ -161,32 +162,32 @@ A port delay with ``-max`` counts from the late arrival and one with ``-min`` fr
      - SS late / early (ps)
      - TT late / early (ps)
      - FF late / early (ps)
-   * - base, func (``clk``)
+   * - base r21, func (``clk``)
      - 295.2 / 248.2
      - 235.5 / 199.3
      - 204.7 / 174.4
-   * - base, shift (``scan_clk``)
-     - 292.1 / 246.4
-     - 234.1 / 197.9
-     - 203.2 / 174.4
-   * - final, func (``clk``)
-     - 296.8 / 250.6
-     - 237.3 / 201.0
-     - 206.9 / 175.5
-   * - final, shift (``scan_clk``)
-     - 291.7 / 247.9
-     - 233.9 / 198.9
-     - 203.7 / 174.2
-   * - final r19 (release 1.1, as r18), func (``clk``)
+   * - base r21, shift (``scan_clk``)
+     - 293.5 / 247.3
+     - 234.0 / 198.4
+     - 203.2 / 173.6
+   * - final r21, func (``clk``)
      - 298.5 / 251.4
      - 236.8 / 201.8
      - 206.4 / 174.6
-   * - final r19 (release 1.1, as r18), shift (``scan_clk``)
-     - 295.0 / 249.9
-     - 235.6 / 199.8
-     - 204.2 / 174.5
+   * - final r21, shift (``scan_clk``)
+     - 296.7 / 250.4
+     - 235.2 / 201.0
+     - 205.0 / 173.8
+   * - final r15b (release 1.0), func (``clk``)
+     - 296.8 / 250.6
+     - 237.3 / 201.0
+     - 206.9 / 175.5
+   * - final r15b (release 1.0), shift (``scan_clk``)
+     - 295.0 / 249.7
+     - 235.8 / 200.2
+     - 205.4 / 174.7
 
-``make final-views`` on r19 resolved the last two rows, to the same figures as on r18; its standalone SDCs match the mode SDCs at every port (largest difference 0.001 ps), and ``make final-views-bad`` fails as it must (2,540 of 2,640 port slacks off by 2 ps).
+On r21 and r15b every standalone SDC matches its mode SDC at every port (2,640 port slacks each, largest difference 0.001 ps), and ``make views-bad`` and ``make final-views-bad`` fail as they must on each (2,540 of 2,640 port slacks off by 2 ps).
 
 Reset
 -----
@@ -335,8 +336,8 @@ What the chip must match
 * The port budgets, drivers and loads of the port timing section.
 * ``scan_in`` and ``scan_out`` wired to the chip's scan chains, and ``scan_clk`` run in shift mode only.
 * No chip routes or shapes on M1 to M9 inside the outline, and pins reached from outside it on M5 (north and south) and M4 (west).
-* The SDC and Liberty of the corner being timed, from the same revision and run as the netlist and SPEF.
-* Hold inside the block is closed in the block alone, with +5.0 ps (base) and +4.2 ps (final revision) of slack at FF in r15's sign-off, and +4.5 ps in release 1.1's final revision (r19). The Liberty models carry only the port arcs, so the chip should also time the block flat (``vgu.v`` with ``vgu.spef``) at FF once, with its own clock at ``clk``; that has not been run here.
+* The SDC and Liberty of the corner being timed, from the same revision and run as the netlist and SPEF, and release 1.2's shift SDCs (release 1.0's and 1.1's clock no register behind a clock gate in shift mode).
+* Hold inside the block is closed in the block alone, with +5.0 ps (base) and +4.5 ps (final revision) of slack at FF in both modes in release 1.2's sign-off (r21), and +4.2 ps in release 1.0's final revision (r15). The Liberty models carry only the port arcs, so the chip should also time the block flat (``vgu.v`` with ``vgu.spef``) at FF once, with its own clock at ``clk``; that has not been run here.
 
 Rules for the lanes
 -------------------

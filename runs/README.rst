@@ -290,7 +290,42 @@ r09 stopped in detailed routing, so its WNS, TNS and hold are the flow's at glob
      - 8,165
      - 47.4 %
      - 5.7 %
-
+   * - r21 base
+     - release 1.2: shift SDC with ``scan_en`` held at the scan flops, ``make signoff`` from a clean checkout, the base repeats r19
+     - GDS
+     - +22.1
+     - 0
+     - +5.0
+     - +129.5
+     - 0
+     - 0
+     - 7,561
+     - 45.3 %
+     - 4.6 %
+   * - r21 final
+     - release 1.2: the same command, the final revision repeats r19
+     - GDS
+     - +6.2
+     - 0
+     - +4.5
+     - +36.7
+     - 0
+     - 0
+     - 8,165
+     - 47.4 %
+     - 5.7 %
+   * - r15b final
+     - release 1.0's final revision rebuilt from commit 60c2812 and signed off with release 1.2's shift SDC, repeats r15
+     - GDS
+     - +5.0
+     - 0
+     - +4.2
+     - +27.1
+     - 0
+     - 0
+     - 8,306
+     - 47.8 %
+     - 5.7 %
 r02 ran on the first RTL drop, r01 and r03 on the revised lane issue window, r04 and r05 also on the revised command decoder and pass sequencer, r06 also on the revised write queue and pass sequencer, r07 also on the issue pointer that the grant selects, and r08 on the RTL of the trial netlist with a reorder depth of 6.
 r09 started from r08's placed database.
 r10 was built by ``make`` from synthesis; its WNS, TNS, hold and grant loop are read on the routed layout with the extracted SPEF, one corner a session (setup and loop at SS, hold at FF), and its DRC count is the detailed router's final count.
@@ -306,3 +341,5 @@ r18 was routed from r16's placement and read as r10 (``runs/r18-final-tree/recor
 r19 is one ``make signoff`` from a clean checkout of commit 616706c, with the locked files beside it (``runs/r19-release-1.1/record.rst``): the base repeats r15 and the final revision r18, figure for figure. The base is signed off (SIGNOFF PASS, and at ``--release``); the final revision passes every check but the power goal, which stands in ``signoff/pending``.
 r20 is the same command on a fresh clone of commit 1b26405 without ``--record``; both revisions repeat r19 (``record`` passes), and it reads SIGNOFF PASS for the base and SIGNOFF OPEN, the power goal alone, for the final revision (the r19 record).
 The depth trial (``runs/depth-trial/record.rst``) is no layout run: the bench's workload test at reorder depths 2 to 8 in copies of the RTL and model.
+r21 is ``make signoff`` on a fresh clone, laid out from commit 7dd21d6 and signed off at commit 2589b66, whose shift SDC clocks the registers behind the clock gates (``runs/r21-shift-constraints/record.rst``); the base is signed off (SIGNOFF PASS) in both modes, and the final revision reads SIGNOFF OPEN on the power goal alone.
+r15b rebuilt release 1.0's final revision (commit 60c2812 with release 1.2's shift SDC and checks) beside r21 and signed it off in both modes (``runs/r15b-shift-signoff/record.rst``, SIGNOFF PASS).

@@ -115,7 +115,21 @@ The loop is short of the target because its request registers are clocked about 
      - 36.7
      - 313.4 / 250.5 / 220.6
      - r19, ``make signoff`` from a clean checkout of commit 616706c (release 1.1)
-
+   * - base
+     - routed, extracted, after the ECO
+     - 129.5
+     - 324.9 / 261.4 / 230.2
+     - r21, ``make signoff`` from a clean checkout, release 1.2
+   * - final
+     - routed, extracted, after the ECO
+     - 36.7
+     - 313.4 / 250.5 / 220.6
+     - r21, ``make signoff`` from a clean checkout, release 1.2
+   * - final
+     - routed, extracted, after the ECO
+     - 27.1
+     - 327.2 / 261.8 / 228.5
+     - r15b, release 1.0's final revision rebuilt from commit 60c2812, signed off with release 1.2's shift SDC
 Wire model
 ----------
 

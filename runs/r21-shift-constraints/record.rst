@@ -114,6 +114,14 @@ The shift SDCs now carry the pin-level case analysis, and the mean ``scan_clk`` 
      - 292.1 / 246.4
      - 234.1 / 197.9
      - 203.2 / 174.4
+   * - final, r21
+     - 296.7 / 250.4
+     - 235.2 / 201.0
+     - 205.0 / 173.8
+   * - final, r19 (old SDC)
+     - 295.0 / 249.9
+     - 235.6 / 199.8
+     - 204.2 / 174.5
 
 The functional SDCs resolve to r15's figures (base) and r19's (final).
 Every standalone SDC matches its mode SDC at every port (2,640 port slacks each, largest difference 0.001 ps), and the bad cases fail as they must.
@@ -123,3 +131,12 @@ Record
 
 ``signoff run signoff/vgu.toml --record`` and ``signoff run signoff/vgu_final.toml --record`` (``-j 3`` each, ``--out build/signoff/record-base`` and ``record-final``) on r21's databases renewed ``runs/signoff.csv``: only ``timed_endpoints`` changed (35,373 and 35,844), every other figure is r19's.
 They read ``SIGNOFF PASS vgu: 28 passed`` and ``SIGNOFF OPEN vgu_final (not signed off): 28 passed; open: goals``, with ``record`` not applicable, as in any ``--record`` run.
+
+Release run
+-----------
+
+``signoff run signoff/vgu.toml --release -j 4 --out build/signoff/release-base`` in the clone, on r21's databases with the renewed ``runs/signoff.csv``::
+
+   SIGNOFF PASS vgu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The final revision's release run was not repeated: its power goal is open, and a release run accepts nothing open.

@@ -10,80 +10,48 @@ It is delivered as a base revision and a final revision that adds same-word coal
 
 ## Status
 
-Release 1.0 (commit 60c2812, run r15) signs off both revisions, as described below, and stays buildable from that commit.
-Release 1.1 recovers power in the final revision; its base is release 1.0's, unchanged.
-Release 1.1's flow is that of commit 616706c, built and signed off by one `NUM_CORES=8 make signoff SIGNOFF_ARGS=--record` on a fresh clone with an empty build folder and the specification's locked files beside it (run r19, 2 h 42 min; `runs/r19-release-1.1/record.rst`):
+Release 1.2 is the first commit that carries this section.
+It holds shift mode so that every register is clocked (`constraints/vgu_shift.sdc` puts the `scan_en` case analysis on the scan flops' SE pins, not on the port, which also drives the clock gates' test enable), and signs both revisions off again, in both modes at every corner.
+Its layout inputs are those of release 1.1: no stage key changed, and both revisions repeat their release 1.1 layouts figure for figure.
+Sign-off and the hand-off views of release 1.0 and 1.1 held shift mode at the port, so their shift-mode timing left out every register behind a clock gate; use release 1.2's views (r21), or r15b's for release 1.0's final revision.
 
-    [base] SIGNOFF PASS vgu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    [final] SIGNOFF FAIL vgu_final (not signed off): 28 passed; failed: record; open: goals; not applicable: antenna, rebuilt, levels, faults
-    COMPARE PASS: die, core, 1388 pin shapes, 16 SRAMs identical
-
-with the own checks and check-clock passing on both revisions and the comparison's bad case failing with 4 differences.
-The final revision's `record` failed only because the pending row that listed the unrecorded power figure had nothing left under it once `--record` wrote the figure; commit 1b26405 carries r19's `runs/signoff.csv` (the base's rows unchanged) and removes that row.
-The release runs on r19's databases, with the files of commit 1b26405 (4 threads each):
-
-    signoff run signoff/vgu.toml --release        SIGNOFF PASS vgu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    signoff run signoff/vgu_final.toml --release  SIGNOFF FAIL vgu_final (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
-
-So the base of release 1.1 is signed off, `lock` and `record` included.
-The final revision of release 1.1 is not signed off: a release run accepts nothing open, and its power goal is missed and listed.
-Every other check of the final revision passes at `--release`.
-Release 1.0's final revision (r15) stays the final revision that is signed off.
-
-The one row of `signoff/pending`:
-
-- `vgu_final:goals:cell_power_mw`: 30.9 mW of standard-cell power on the workload against the goal of at most 28.4 mW (85% of release 1.0's 33.4 mW), after three attempts (`runs/r17-power-trials/record.rst`, `runs/r18-final-tree/record.rst`). What stays is 9.5 mW of flops whose clocks and data the workload uses and 5.7 mW of switching on the wires that the data buffers drive (`runs/r16-power-breakdown/record.rst`, `runs/r19-release-1.1/record.rst`).
-
-`make final-views` and `make final-views-bad`, run in the clone on r19, built the final revision's hand-off views (every standalone SDC matches its mode SDC at every port, largest difference 0.001 ps; the bad case fails with 2,540 port slacks off by 2 ps), and the integration notes carry their clock, port arrival and power figures. The base's views were not rebuilt: its databases give r15's figures, and r15's views stand.
-r19's base repeats r15 figure for figure, and its final revision repeats r18 (built from r16's placement in the previous step) figure for figure; its placed database has r16's SHA-1.
-A second clean build, `NUM_CORES=8 make signoff` without `--record` on a fresh clone of commit 1b26405 with the locked files beside it (run r20, 2 h 38 min, exit status 0), compared its figures with the recorded ones and read:
+Run r21 (`runs/r21-shift-constraints/record.rst`): `NUM_CORES=8 make signoff` on a fresh clone with an empty build folder and the specification's locked files beside it, layout from commit 7dd21d6 and every sign-off run and check at commit 2589b66 (whose changes are no stage input), 3 h 23 min:
 
     [base] SIGNOFF PASS vgu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     [final] SIGNOFF OPEN vgu_final (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
     COMPARE PASS: die, core, 1388 pin shapes, 16 SRAMs identical
 
-with `lock` and `record` passing for both, the own checks and check-clock passing on both, the comparison's bad case failing with 4 differences, and every sign-off figure equal to r19's.
-Release 1.1 is the commit that carries this paragraph; its flow and records are those of commit 1b26405, and the later commits change only docs and run records.
+with `lock` and `record` passing for both, the own checks and check-clock (now with the shift SDC as it stands, every flop and SRAM clock pin with a `scan_clk` arrival) passing on both, and the comparison's bad case failing with 4 differences.
+No shift-mode miss appeared, so no ECO was needed.
+`make views`, `views-bad`, `final-views` and `final-views-bad` rebuilt both revisions' hand-off views on r21.
 
-What changed from release 1.0, in the final revision only (the base's stage keys keep their content):
+Run r15b (`runs/r15b-shift-signoff/record.rst`) rebuilt release 1.0's final revision (commit 60c2812 with the three files of 2589b66 that the change touched, none of them a stage input; `NUM_CORES=8 make final-signoff-revision`) and signed it off with the mended SDC: `SIGNOFF PASS vgu_final: 30 passed; not applicable: antenna, rebuilt, levels, faults`, `lock` and `record` included, with the own checks and the clock check passing and r15's layout figure for figure.
 
-- The local clock trees below the branches are built of BUFx6f instead of BUFx12f (`FINAL CLOCK TREE` in `flow/config.mk`): 2.2 mW less in the tree, 2.5 mW less in standard cells, one ECO round instead of three, and every margin of release 1.0 held but hold at SS (+16.4 ps against +21.5 ps; the worst hold, at FF, is +4.5 ps against +4.2 ps).
-- `signoff/vgu_final.toml` has the goal `cell_power_mw` (`power_mw - macro_power_mw`, at most 28.4).
-- The final revision's own sections of `flow/config.mk` count in its stage keys.
-- `make power-breakdown` sums sign-off's instance power by unit and cell class, and `make report-power` estimates a stage's power before routing.
-- `runs/signoff.csv` carries the final revision's new figures.
+What is signed off:
 
-`make ci` passed on a fresh clone of 17847c1, which carries release 1.1's records (6 passed, 0 failed, 4 threads, empty HOME).
+- Base: release 1.2's base (r21), SIGNOFF PASS, and at `--release` on r21's databases (`signoff run signoff/vgu.toml --release`: `SIGNOFF PASS vgu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`).
+- Final revision: release 1.0's final revision (commit 60c2812, layout r15), signed off again in both modes by r15b.
+- Release 1.1's and 1.2's final revision (r19, r21) is not signed off: it misses its power goal, the one row of `signoff/pending`, and so reads SIGNOFF OPEN (r19's release run read SIGNOFF FAIL on it, since a release run accepts nothing open).
 
-Both revisions of release 1.0 are signed off from one command on a clean checkout: `NUM_CORES=8 make signoff SIGNOFF_ARGS=--record` on a fresh clone of commit 25ee9d0 with an empty build folder (run r15, 3 h 34 min, exit status 0; `runs/r15-clean-signoff/record.rst`) built the base and the final revision through the ECO stage and GDS and read:
+The one row of `signoff/pending`:
 
-    [base] SIGNOFF PASS vgu: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-    [final] SIGNOFF PASS vgu_final: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
-    COMPARE PASS: die, core, 1388 pin shapes, 16 SRAMs identical
+- `vgu_final:goals:cell_power_mw`: 30.9 mW of standard-cell power on the workload against the goal of at most 28.4 mW (85% of release 1.0's 33.4 mW), after three attempts (`runs/r17-power-trials/record.rst`, `runs/r18-final-tree/record.rst`). What stays is 9.5 mW of flops whose clocks and data the workload uses and 5.7 mW of switching on the wires that the data buffers drive (`runs/r16-power-breakdown/record.rst`, `runs/r19-release-1.1/record.rst`).
 
-with every own check (scan shift, four-state, layout figures with the grant loop, SLVT share and utilization) and check-clock at every corner and mode passing on both, and the comparison's bad case failing with 4 differences.
-`lock` is not applicable in a clone with no copy of the specification's locked limits beside it; in this checkout, whose `signoff/vgu.limits.toml` is the same file, `signoff run signoff/vgu.toml --only lock` and the same for `vgu_final` pass.
-`signoff/pending` was empty in release 1.0.
+`make ci` passed on a fresh clone of 2589b66 (7 passed, 0 failed, 4 threads, empty HOME), with the placement check's shift mode failing, as it must, on the shift SDC with the case analysis put back on the port.
+
+Earlier releases, each with its run record:
+
+- Release 1.0, commit 60c2812, run r15 (`runs/r15-clean-signoff/record.rst`): both revisions signed off with the old shift SDC.
+- Release 1.1, commit 7dd21d6, runs r19 and r20 (`runs/r19-release-1.1/record.rst`): the final revision's local clock trees of BUFx6f (2.5 mW less in standard cells), the power goal and `make power-breakdown`; its base is release 1.0's.
+
 The base's RTL and outline are frozen (die 237.168 x 131.760 um, core 232.848 x 127.440 um; the VGU plan, Outline).
 
-r15's base repeats r14 figure for figure: its placed database has r14's SHA-1, and its routed wire length, sign-off figures, own-check and clock figures are r14's (the databases from the tree step on differ from r14's in their bytes; which bytes was not looked into).
-r15's final revision has r13's placement and the current tree step (AO22 clock mux, trunk at the default width), and it replaces r13 after the ECO, which was built stage by stage, as the signed-off final revision.
-`make views` and `make final-views`, run in the same clone after the command, built both revisions' hand-off views from r15; every standalone SDC matches its mode SDC at every port (largest difference 0.001 ps), and `views-bad` and `final-views-bad` fail as they must (2,540 port slacks off by 2 ps).
-
-### Release 1.0
-
-Release 1.0 is commit 60c2812 (the paragraph first stood in 6942c19); its figures are those of r15 in the table's first two result columns.
-The release runs, in the same clone on r15's databases (4 threads each):
-`signoff run signoff/vgu.toml --release` reads `SIGNOFF PASS vgu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`, and
-`signoff run signoff/vgu_final.toml --release` reads `SIGNOFF PASS vgu_final: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults`.
-Both revisions are signed off, and `lock` passes for both in this checkout (above).
-`make ci` passed on a fresh clone of 6942c19, the commit that first carried this section (6 passed, 0 failed, 4 threads, empty HOME, 12 minutes).
-`make ci` passed again on a fresh clone of fda96da, with release 1.1's changes so far (6 passed, 0 failed, 4 threads, empty HOME).
-
-| target | limit | base, r15 and r19 (releases 1.0 and 1.1) | final revision, r15 (release 1.0) | final revision, r19 (release 1.1, = r18) |
+| target | limit | base, r21 (release 1.2; = r15, r19) | final revision, release 1.0 layout (r15; shift mode r15b) | final revision, r21 (release 1.2; = r19) |
 |---|---|---|---|---|
 | core clock, setup at SS with 5% OCV | 909 ps, slack >= 0 | +22.1 ps | +5.0 ps | +6.2 ps |
 | hold at SS, TT and FF | slack >= 0 | +10.5 / +10.4 / +5.0 ps | +21.5 / +11.3 / +4.2 ps | +16.4 / +12.0 / +4.5 ps |
+| shift mode (10 ns), setup at SS | slack >= 0 | +5,890.6 ps | +5,799.1 ps (r15b) | +5,838.4 ps |
+| shift mode, hold at SS, TT and FF | slack >= 0 | +11.2 / +11.1 / +5.0 ps | +22.2 / +11.3 / +4.9 ps (r15b) | +17.2 / +12.0 / +4.5 ps |
 | grant loop setup slack at SS | base >= 120 ps, final >= 0 | +129.5 ps | +27.1 ps | +36.7 ps |
 | 256-element conflict-free gather, first write to last result | <= 80 cycles | 72 cycles | 72 cycles | 72 cycles |
 | peak rate, 64-cycle average in overlapped gathers | >= 16 elements a cycle | 16.000 | 16.000 | 16.000 |
@@ -106,13 +74,13 @@ The grant loop and the clock insertion of every run are followed in `runs/grant_
 
 Known weaknesses and open points (the row of `signoff/pending` above is the only sign-off miss; no own check misses):
 
-- The final revision of release 1.1 misses its power goal (30.9 mW against 28.4 in standard cells) and so fails its release run; release 1.0's final revision (r15) remains the signed-off final revision, and release 1.1's is 2.5 mW lower but not signed off. A fourth attempt was not run: what the breakdown leaves (flops, data buffers and their wires) needs an RTL or placement change and a full run of the final revision.
-- The final revision's margins are thin. In release 1.0 (r15) they were setup +5.0 ps at SS, the worst slew 319.8 ps against 320, hold +4.2 ps at FF, and its ECO stage closed only in the last of its three rounds (after round 2 the worst path read -3.0 ps; that path carries a 91 um net in lane 7's issue window that sizing cannot shorten, and round 3 closed it by a pin swap; the r15 record has the details). r18 and r19 read +6.2 ps, 315.4 ps and +4.5 ps and closed in one round, but they keep r15's placement, so the 91 um net is still there: it was not fixed at placement (none of r17's placement trials went forward). A change upstream of the ECO can tip any of these.
-- r18's and r19's hold at SS is +16.4 ps against r15's +21.5 ps, so that margin is given away; the worst hold, at FF, is better than r15's. The worst SS path is the port `scan_in[8]` into the scan input of `fill/bank_write_data[83]`, whose register is clocked 46.5 ps after the reference register that the port's delay counts from (the r19 record); no change was tried for it.
+- The final revision of releases 1.1 and 1.2 misses its power goal (30.9 mW against 28.4 in standard cells) and so is not signed off; release 1.0's final revision (r15, signed off again with release 1.2's shift SDC in r15b) remains the signed-off final revision, and release 1.2's is 2.5 mW lower. A fourth attempt was not run: what the breakdown leaves (flops, data buffers and their wires) needs an RTL or placement change and a full run of the final revision.
+- The final revision's margins are thin. In release 1.0 (r15) they were setup +5.0 ps at SS, the worst slew 319.8 ps against 320, hold +4.2 ps at FF, and its ECO stage closed only in the last of its three rounds (after round 2 the worst path read -3.0 ps; that path carries a 91 um net in lane 7's issue window that sizing cannot shorten, and round 3 closed it by a pin swap; the r15 record has the details). r18, r19 and r21 read +6.2 ps, 315.4 ps and +4.5 ps and closed in one round, but they keep r15's placement, so the 91 um net is still there: it was not fixed at placement (none of r17's placement trials went forward). A change upstream of the ECO can tip any of these.
+- r18's, r19's and r21's hold at SS is +16.4 ps (+17.2 ps in shift mode) against r15's +21.5 ps, so that margin is given away; the worst hold, at FF, is better than r15's. The worst SS path is the port `scan_in[8]` into the scan input of `fill/bank_write_data[83]`, whose register is clocked 46.5 ps after the reference register that the port's delay counts from (the r19 record); no change was tried for it.
 - r17's trials ran on 4 threads, and their estimates at placement and at the tree step were not repeated on 8; r18 and the release run r19 ran on 8 and agree figure for figure.
 - Power and the static drop rest on the SRAM's typical-only Liberty and the limits' 3 mW a bank, so they are estimates; the base's split was first read in r19 (its total equals r15's 130.3 mW).
-- r15's and r19's bases gave r14's figures, r16 gave r15's final revision figure for figure from commit 60c2812, and r19 gave r18's final revision figure for figure.
-- Hold inside the block is closed in the block alone, with +5.0 ps (base) and +4.5 ps (final, release 1.1; +4.2 ps in release 1.0) at FF. Timing the block flat inside a chip has not been run; such timing can read hold inside a block a few ps worse than the block alone, so the chip should time the block flat (`vgu.v` with `vgu.spef`) at FF.
+- r15's, r19's and r21's bases gave r14's figures, r16 and r15b gave r15's final revision figure for figure from commit 60c2812, and r19 and r21 gave r18's final revision figure for figure.
+- Hold inside the block is closed in the block alone, with +5.0 ps (base) and +4.5 ps (final, release 1.2; +4.2 ps in release 1.0) at FF, in both modes. Timing the block flat inside a chip has not been run; such timing can read hold inside a block a few ps worse than the block alone, so the chip should time the block flat (`vgu.v` with `vgu.spef`) at FF.
 - The grant loop bound that the repairs run under (`flow/grant_loop.tcl`) counts the 27 ps setup uncertainty twice, so it is 27 ps stricter than its comment states. Release 1.1 did not change it: the script is an input of the base's stages, whose keys must keep their content.
 - The balanced tree costs about three times the functional hold buffers of r11's tree (base r14 and r15: 3,192 after the tree, final r15: 3,266, r12: 1,032), because branches of different clock gates still differ by up to 30 ps.
 - Two messages of the tree step share the number FLW-0959; the clash is left until the tree step changes again, since any edit there reruns the tree of both revisions (release 1.1 changed only the final revision's settings).
@@ -124,6 +92,8 @@ Known weaknesses and open points (the row of `signoff/pending` above is the only
 - The flow SDC has a false path from `scan_mode`, which only selects the clock mux and changes only with both clocks stopped; the sign-off mode SDCs hold it by case analysis instead.
 - The final revision's coalescing tests were shown to fail on the base RTL before the final bench was merged with the base's order-of-service check; the merged bench was run on the final RTL only.
 - The scan shift check maps every clock gate drive (ICGx1 to ICGx5) to one simulation model.
+- Release 1.0's and 1.1's sign-off runs (r15, r16, r19, r20) and hand-off views held `scan_en` at the port in shift mode, so their shift-mode timing left out every register behind a clock gate (about 6,000 of the 7,826 and 7,946 scan flops). Release 1.2's runs (r21, and r15b for release 1.0's final revision) time them; no shift-mode miss was found.
+- The shift SDC finds the scan enables by the kit's cell and pin names (`ref_name =~ SDF*`, `lib_pin_name == SE`). OpenSTA reads it; no other timer was run on it. A scan flop of another name would be left with its SE free, which the placement check's unconstrained-endpoint test would not show, since SE is then timed from `scan_en`.
 
 ## Using it
 
