@@ -55,3 +55,10 @@ Views
 ``make final-views`` and ``make final-views-bad`` ran in the clone on r15b's databases.
 The functional SDCs resolve to r15's arrivals; the shift SDCs carry the pin-level case analysis, and their mean ``scan_clk`` arrival, now over every register, is 295.0 / 249.7 ps (late / early) at SS, 235.8 / 200.2 ps at TT and 205.4 / 174.7 ps at FF, against r15's 291.7 / 247.9, 233.9 / 198.9 and 203.7 / 174.2 ps.
 Every standalone SDC matches its mode SDC at every port (2,640 port slacks each, largest difference 0.001 ps), and the bad case fails with 2,540 port slacks off by 2 ps.
+
+Release run
+-----------
+
+``signoff run signoff/vgu_final.toml --release -j 4 --out build/signoff/release-final`` in the clone, on r15b's databases::
+
+   SIGNOFF PASS vgu_final: 30 passed; not applicable: antenna, rebuilt, levels, faults

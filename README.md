@@ -6,7 +6,7 @@ Commands arrive in-band on a 64-bit sequencer channel.
 The block is implemented flat in ASAP7 at 1.1 GHz, about 47,000 cells at synthesis and 52,000 after routing, in a 237.2 x 131.8 um outline (1.8:1) with its lane ports on the north edge.
 It is delivered as a base revision and a final revision that adds same-word coalescing (lanes that request the same word of one bank in one cycle share the grant) in the same outline, pins, SRAM places and power grid.
 
-![Floorplan of the routed base, run r14: one colour a unit (blue lane issue windows, green reorder buffers, red arbiters, brown read crossbar, orange fill, purple write queues), the SRAM array in grey along the south edge in two rows 4.32 um apart, and the clock trunk in black from the clock mux at the south-west corner to the centre of the logic and along the two half buffers' arms](runs/r14-budgeted-tree/floorplan.png)
+![Floorplan of the routed base, run r14 (r15, r19 and r21 repeat its figures): one colour a unit (blue lane issue windows, green reorder buffers, red arbiters, brown read crossbar, orange fill, purple write queues), the SRAM array in grey along the south edge in two rows 4.32 um apart, and the clock trunk in black from the clock mux at the south-west corner to the centre of the logic and along the two half buffers' arms](runs/r14-budgeted-tree/floorplan.png)
 
 ## Status
 
@@ -30,7 +30,7 @@ Run r15b (`runs/r15b-shift-signoff/record.rst`) rebuilt release 1.0's final revi
 What is signed off:
 
 - Base: release 1.2's base (r21), SIGNOFF PASS, and at `--release` on r21's databases (`signoff run signoff/vgu.toml --release`: `SIGNOFF PASS vgu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`).
-- Final revision: release 1.0's final revision (commit 60c2812, layout r15), signed off again in both modes by r15b.
+- Final revision: release 1.0's final revision (commit 60c2812, layout r15), signed off again in both modes by r15b, and at `--release` on r15b's databases (`signoff run signoff/vgu_final.toml --release`: `SIGNOFF PASS vgu_final: 30 passed; not applicable: antenna, rebuilt, levels, faults`).
 - Release 1.1's and 1.2's final revision (r19, r21) is not signed off: it misses its power goal, the one row of `signoff/pending`, and so reads SIGNOFF OPEN (r19's release run read SIGNOFF FAIL on it, since a release run accepts nothing open).
 
 The one row of `signoff/pending`:
