@@ -37,7 +37,7 @@ The one row of `signoff/pending`:
 
 - `vgu_final:goals:cell_power_mw`: 30.9 mW of standard-cell power on the workload against the goal of at most 28.4 mW (85% of release 1.0's 33.4 mW), after three attempts (`runs/r17-power-trials/record.rst`, `runs/r18-final-tree/record.rst`). What stays is 9.5 mW of flops whose clocks and data the workload uses and 5.7 mW of switching on the wires that the data buffers drive (`runs/r16-power-breakdown/record.rst`, `runs/r19-release-1.1/record.rst`).
 
-`make ci` passed on a fresh clone of 2589b66 (7 passed, 0 failed, 4 threads, empty HOME), with the placement check's shift mode failing, as it must, on the shift SDC with the case analysis put back on the port.
+`make ci` passed on fresh clones of 2589b66 and of 6e44f87, which carries release 1.2's records (7 passed, 0 failed each, 4 threads, empty HOME), with the placement check's shift mode failing, as it must, on the shift SDC with the case analysis put back on the port.
 
 Earlier releases, each with its run record:
 
